@@ -103,11 +103,33 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Every net on a changed or moved cell loses its wires and is routed again.
-set nets [dict create]
+# Every net on a changed or moved cell loses its wires and is routed again,
+# and so do the nets that the clock changes moved.
+set nets $eco_nets
+set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    lappend touched $inst
+}
+
+# The router stopped with DRT-1231 (a pin without access point) on kept
+# nets of cells near the changed ones, so the nets of every cell within
+# 1 um of a changed one are routed again as well.
+set margin [ord::microns_to_dbu 1.0]
+set bin [ord::microns_to_dbu 10.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+            dict lappend bins $bx,$by $inst
+        }
+    }
+}
+
+proc add_nets {inst} {
+    upvar nets nets
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -115,17 +137,81 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+proc add_neighbours {inst} {
+    upvar margin margin bin bin bins bins nets nets
+    set box [$inst getBBox]
+    set xl [expr {[$box xMin] - $margin}]
+    set yl [expr {[$box yMin] - $margin}]
+    set xh [expr {[$box xMax] + $margin}]
+    set yh [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$xl / $bin}]} {$bx <= $xh / $bin} {incr bx} {
+        for {set by [expr {$yl / $bin}]} {$by <= $yh / $bin} {incr by} {
+            if {![dict exists $bins $bx,$by]} continue
+            foreach other [dict get $bins $bx,$by] {
+                if {[[$other getMaster] isBlock]} continue
+                set near [$other getBBox]
+                if {[$near xMax] < $xl || [$near xMin] > $xh || [$near yMax] < $yl || [$near yMin] > $yh} continue
+                add_nets $other
+            }
+        }
     }
 }
+
+foreach inst $touched {
+    add_nets $inst
+    add_neighbours $inst
+}
+
+proc destroy_wires {nets} {
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+destroy_wires $nets
 puts $file [format "%-28s %10d" "cells changed" [llength $changed]]
+puts $file [format "%-28s %10d" "cells changed or moved" [llength $touched]]
 puts $file [format "%-28s %10d" "nets rerouted" [dict size $nets]]
 
 global_route -end_incremental
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+write_db $build/6_eco_groute.odb
+
+# A pin that the router still finds without access point has its net and
+# its neighbours' nets rerouted, and the route is run again.
+set attempts 3
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set log $build/logs/6_3_eco_route_$attempt.log
+    set route [list detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1]
+    if {![catch {tee -file $log $route} message]} break
+    if {![string match DRT-1231* $message] || $attempt == $attempts} {
+        error "detailed route of the ECO: $message"
+    }
+    set retry [dict create]
+    set stream [open $log]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> name term]} {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $name, which is not in the block"
+            }
+            set nets [dict create]
+            add_nets $inst
+            add_neighbours $inst
+            set retry [dict merge $retry $nets]
+            puts $file "route attempt $attempt: no access point on $name/$term"
+        }
+    }
+    close $stream
+    if {[dict size $retry] == 0} {
+        error "DRT-1231 reported, but no pin found in $log"
+    }
+    destroy_wires $retry
+    puts $file [format "%-28s %10d" "nets rerouted again" [dict size $retry]]
+}
+puts $file [format "%-28s %10d" "route attempts" $attempt]
 puts $file [format "%-28s %10d" "router violations" [drt::detailed_route_num_drvs]]
 
 # ----------------------------------------------------------------------------

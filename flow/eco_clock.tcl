@@ -77,12 +77,197 @@ foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
 }
 
 # ----------------------------------------------------------------------------
-# Early port registers on clk
+# Clock gates and leaf buffers of port registers
 # ----------------------------------------------------------------------------
 
-# The east-edge egress registers hang early on their leaf nets. Those that
-# lead the mean of the clk port registers by more than the limit get a
-# buffer of their own, one for each leaf net and round.
+# The tree builder balances the gated lanes coarsely, so the 64 port
+# registers behind one lane gate sit together up to 80 ps early or late,
+# and a few registers far from their lane hang one buffer deeper. A gate,
+# and then a leaf buffer, whose registers are off the mean by more than the
+# limit takes its clock from another buffer of its own branch (the ungated
+# tree for a gate, the gate's subtree for a leaf buffer). The new source is
+# the one that brings the group back to the kept offset on its own side of
+# the mean, searched within 100 um with the branch wire counted at
+# 0.002 ps/um2, and only where that is 2 ps closer than the present one.
+# Groups move no further than that, because every picosecond moved costs
+# hold at the early inputs and setup at the late ones. A leaf buffer takes
+# its clock from the gate or an inner buffer, never from another leaf. A
+# buffer left without a load goes.
+set group_limit_ps 30.0
+set group_kept_ps  25.0
+set tap_radius_um 100.0
+
+proc driver_pin {pin} {
+    return [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+}
+
+proc clock_gate_of {pin} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [driver_pin $pin]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return $cell
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set pin [get_pins -of_objects $cell -filter "direction==input"]
+    }
+    return ""
+}
+
+# The clock gate above a buffer (its name), the clock port for a buffer of
+# the ungated tree (port:NAME), or "-".
+proc gate_above {inst} {
+    set net [[$inst findITerm A] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return "-"
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return port:[$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return "-"
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [[$driver getInst] getName]
+        }
+        if {![string match BUF* $master]} {
+            return "-"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return "-"
+}
+
+# True when the net lies below the instance's output.
+proc below {net inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        if {[$driver getInst] eq $inst} {
+            return 1
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+# Moves a clock input to the source output that suits the target arrival
+# best, and takes out the buffers that the old branch leaves unloaded.
+proc move_clock_input {input sources target} {
+    global tap_radius_um eco_nets file gone
+    lassign [centre $input] x y
+    set best ""
+    set best_miss [expr {abs([late_arrival [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]] - $target) - 2.0}]
+    foreach source $sources {
+        if {[dict exists $gone $source]} continue
+        set output [output_of $source]
+        lassign [centre $output] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance > $tap_radius_um} continue
+        if {[below [$output getNet] [$input getInst]]} continue
+        set arrival [expr {[late_arrival [get_pins [$source getName]/[[$output getMTerm] getName]]] \
+            + 0.002 * $distance * $distance}]
+        set miss [expr {abs($arrival - $target)}]
+        if {$miss < $best_miss} {
+            set best $source
+            set best_miss $miss
+        }
+    }
+    set old [$input getNet]
+    if {$best eq ""} {
+        return 0
+    }
+    set new [[output_of $best] getNet]
+    if {$old eq $new} {
+        return 0
+    }
+    $input disconnect
+    $input connect $new
+    dict set eco_nets [$new getName] $new
+
+    set removed 0
+    set net $old
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set upstream [[$driver findITerm A] getNet]
+        dict unset eco_nets [$net getName]
+        dict set gone $driver 1
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $upstream
+    }
+    dict set eco_nets [$net getName] $net
+    puts $file [format "  %-52s from %s, %d buffers removed" \
+        [string map {\\ {}} [[$input getInst] getName]] [$best getName] $removed]
+    return 1
+}
+
+# True for a leaf buffer, one that clocks a register or macro.
+proc drives_sinks {inst} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc port_mean {} {
+    global clk_pins
+    return [mean [lmap pin $clk_pins {late_arrival $pin}]]
+}
+
+# Target arrival at a group's clock input that leaves the group at the kept
+# offset from the mean.
+proc group_target {input pins mean} {
+    global group_kept_ps
+    set offset [expr {[mean [lmap pin $pins {late_arrival $pin}]] - $mean}]
+    set shift [expr {$offset > 0 ? $offset - $group_kept_ps : $offset + $group_kept_ps}]
+    return [list $offset [expr {[late_arrival $input] - $shift}]]
+}
+
+set eco_nets [dict create]
+
 set clk_pins {}
 foreach instance [dict values $port_registers] {
     set pin [clock_pin $instance]
@@ -94,6 +279,84 @@ if {[llength $clk_pins] == 0} {
     error "no clk port registers found"
 }
 
+set gone [dict create]
+set branches [dict create]
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+        dict lappend branches [gate_above $inst] $inst
+    }
+}
+if {![dict exists $branches port:clk]} {
+    error "no buffer of the ungated clk tree found"
+}
+
+# Gates
+set groups [dict create]
+set gates [dict create]
+foreach pin $clk_pins {
+    set gate [clock_gate_of $pin]
+    if {$gate ne ""} {
+        dict lappend groups [get_full_name $gate] $pin
+        dict set gates [get_full_name $gate] $gate
+    }
+}
+set mean_before [port_mean]
+puts $file "port register gates moved"
+set moved 0
+dict for {name pins} $groups {
+    set gate [dict get $gates $name]
+    set clock [clock_pin $gate]
+    lassign [group_target $clock $pins $mean_before] offset target
+    if {abs($offset) <= $group_limit_ps} continue
+    incr moved [move_clock_input [[sta::sta_to_db_inst $gate] findITerm CLK] [dict get $branches port:clk] $target]
+}
+set mean_gates [port_mean]
+
+# Leaf buffers
+set leaves [dict create]
+foreach pin $clk_pins {
+    set driver [driver_pin $pin]
+    set cell [get_cells -of_objects $driver]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+        dict lappend leaves [get_full_name $cell] $pin
+    }
+}
+puts $file "port register leaf buffers moved"
+set leaf_moves 0
+dict for {name pins} $leaves {
+    set leaf [sta::sta_to_db_inst [get_cells -of_objects [driver_pin [lindex $pins 0]]]]
+    set input [$leaf findITerm A]
+    lassign [group_target [get_pins [$leaf getName]/A] $pins $mean_gates] offset target
+    if {abs($offset) <= $group_limit_ps} continue
+    set branch [gate_above $leaf]
+    set sources {}
+    if {[dict exists $branches $branch]} {
+        foreach inst [dict get $branches $branch] {
+            if {![dict exists $gone $inst] && ![drives_sinks $inst]} {
+                lappend sources $inst
+            }
+        }
+    }
+    if {![string match port:* $branch] && $branch ne "-"} {
+        lappend sources [$block findInst $branch]
+    }
+    incr leaf_moves [move_clock_input $input $sources $target]
+}
+set mean_after [port_mean]
+puts [format "port registers: %d gates and %d leaf buffers moved, clk mean %.1f ps before, %.1f after" \
+    $moved $leaf_moves $mean_before $mean_after]
+puts $file [format "%-28s %10d" "port gates moved" $moved]
+puts $file [format "%-28s %10d" "port leaf buffers moved" $leaf_moves]
+
+# ----------------------------------------------------------------------------
+# Early port registers on clk
+# ----------------------------------------------------------------------------
+
+# The east-edge egress registers hang early on their leaf nets. Those that
+# lead the mean of the clk port registers by more than the limit get a
+# buffer of their own, one for each leaf net and round.
 set delayed 0
 foreach round {1 2 3 4} {
     set arrivals [lmap pin $clk_pins {late_arrival $pin}]
