@@ -163,6 +163,21 @@ foreach inst $touched {
     add_neighbours $inst
 }
 
+# The router computes pin access anew in this session, and a kept route can
+# end on a pin where no new access point lies. It stopped so (DRT-1231) on
+# the SE and SI pins of scan flops up to 8 um from any change, in three
+# route attempts, so every net on a scan flop's SE or SI pin is routed
+# again as well. Those nets are short or slow.
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    foreach term {SE SI} {
+        set net [[$inst findITerm $term] getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+
 proc destroy_wires {nets} {
     dict for {name net} $nets {
         set wire [$net getWire]
