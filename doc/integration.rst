@@ -105,8 +105,9 @@ budgets, and the block meets the rest of the period.
 Because the budgets count from the mean arrival at the registers, the clock
 that the chip delivers to the clk pin must lead its neighbours' registers by
 the block's insertion delay. The insertion target is 300 ps, and the
-measured value stands in the Liberty views and in runs/. The skew among the
-block's port registers is held within 30 ps.
+measured value stands in the Liberty views and in runs/. The skew budget
+among the block's port registers is 30 ps, and the measured spread, which
+is still above it, stands in runs/ and in the README.
 
 4. Clocks and resets
 ====================

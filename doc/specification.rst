@@ -509,6 +509,14 @@ write path has several hundred picoseconds to spare at SS, so a larger lead
 costs nothing, and the read path gains the lead. The lead is measured after
 the clock tree at each corner, see runs/.
 
+The tree builder balances the gated lanes with whole buffers, so a lane's
+64 port registers can sit together 50 to 80 ps from the mean arrival of
+the port registers. The ECO stage moves the clock input of such a gate,
+and then of any leaf buffer still that far off, to the buffer of the same
+branch whose arrival leaves the group 25 ps from the mean on its own side.
+Groups are moved no further, because each picosecond moved is hold lost at
+the early inputs and setup lost at the late ones.
+
 9. Floorplan
 ============
 

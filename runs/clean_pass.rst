@@ -135,19 +135,17 @@ at 8 threads, with the error below.
    Error: eco.tcl, 128 DRT-1231
 
 Both pins belong to scan flops that the ECO did not change, on the scan_en
-nets. The ECO stage destroys the wires only of nets on new, resized or
-moved cells, and a neighbour placed beside such a flop can take its pin's
-last access point. The next attempt destroys the wires of the nets on
-every pin that the router names this way as well, and routes again. With
-run 18 failed, ``make signoff`` stops at the ECO stage, so neither the hand-off
-views nor its sign-off step were made from run 16. The sign-off run of
-section 2 and the project's checks were started by hand on the final
-database instead.
+nets. The diagnosis and the later attempts are recorded in
+``runs/eco_pass.rst``. With run 18 failed, ``make signoff`` stops at the
+ECO stage, so neither the hand-off views nor its sign-off step were made
+from run 16. The sign-off run of section 2 and the project's checks were
+started by hand on the final database instead.
 
 4. Not done
 ===========
 
 The ECO database, its sign-off run and the hand-off views of the clean
 build were not made. The port registers of this tree are late as well as
-early, and the ECO stage delays only the early ones, so the port skew is
-expected to stay open after a working ECO stage.
+early, and the ECO stage of run 18 delayed only the early ones. The ECO
+stage that moves clock gates both ways is recorded in
+``runs/eco_pass.rst``.

@@ -38,6 +38,8 @@ estimate. Area is the Liberty area of cells, taps and macros.
    16   clean build        f773a69  GDS          -5.7    -11.9   +2.3     0         0      21,175      clean_pass.rst
    17   clean sign-off     d425e9b  sign-off     +4.8    0       -102.8   --        0      21,175      clean_pass.rst
    18   ECO, failed        979b14b  ECO          --      --      --       --        --     --          clean_pass.rst
+   19   ECO repair trials  0aa3749  ECO repair   +0.3    --      +5.0     --        --     --          eco_pass.rst
+   20   ECO, failed        0aa3749  ECO          --      --      --       --        --     --          eco_pass.rst
    ===  =================  =======  ===========  ======  ======  =======  ========  =====  ==========  ==========================
 
 Run 1 counted 41,894 cells at synthesis with SLOTS at 128, the top of the
@@ -60,7 +62,11 @@ from synthesis to GDS in an empty build folder with ``make signoff``, and
 run 17 is the whole sign-off run on its final database, recorded in
 ``runs/signoff.csv``. Its hold figure is that of shift mode at SS, and its
 functional hold is +2.3 ps at FF. Run 18, the ECO stage of run 16, stopped
-in detailed routing on two pins without an access point (DRT-1231).
+in detailed routing on two pins without an access point (DRT-1231). Run 19
+tried the repair part of the ECO stage three ways on the same database,
+and its row holds the committed trial's figures as the ECO session
+estimates them. Run 20, the whole ECO stage with those moves, stopped in
+detailed routing on scan pins twice more.
 
 2. RTL freeze
 =============

@@ -1,0 +1,124 @@
+.. ============================================================================
+.. eco_pass.rst : ECO stage and sign-off of the clean build
+.. ============================================================================
+
+===================================================
+d2d_tx ECO stage of the clean build (runs 19 to 21)
+===================================================
+
+1. Port-register clock groups
+=============================
+
+Run 17 read 77.2 ps of port skew at SS against the tool's 45.5 ps, and
+run 18's ECO stage would not have closed it, because it only delayed early
+registers. The arrivals of run 16's final database, grouped by the clock
+gate above each register, show the cause. The 7,121 clk port registers sit
+in groups of 64 behind the lane gates, each group within about 5 ps, and
+whole groups lie far from the mean. The worst groups are listed below.
+
+.. table:: Port-register groups off the mean at SS (run 16, make check-skew)
+
+   ==========================================  ==========  ==============
+   Clock gate                                  Registers   Offset (ps)
+   ==========================================  ==========  ==============
+   u_ingress_a, entry 0, lane 1                64          +75.6 to +78.9
+   u_ingress_a, entries 0 to 2, lane 0 and 1   5 x 64      +48.3 to +53.1
+   u_egress, lane 5                            64          +48.0 to +51.3
+   u_ingress_b, entries 0 to 2, lane 1         3 x 64      +44.2 to +48.0
+   u_egress, lane 2                            64          -40.7 to -36.3
+   u_ingress_b, entries 0 to 2, lane 0         3 x 64      -57.5 to -53.1
+   u_ingress_a, entry 2, lane 0                64          -56.6 to -50.9
+   ==========================================  ==========  ==============
+
+The clock path of entry 0, lane 1 of stack A runs through five balancing
+buffers (delaybuf_13 to delaybuf_17) between the root and the gate, placed
+up to 90 um away from it, while the gate of entry 0, lane 0 of stack B
+takes its clock from clkbuf_2_3_0 with none. The tree builder balanced the
+gated lanes against the latest one with whole buffers, and a few
+registers that the builder split off as far sinks (clkbuf_far_11210, seven
+egress registers of lane 1 placed at x = 32 um) hang one buffer deeper
+than their lane.
+
+The ECO stage therefore moves clock inputs before anything else
+(``flow/eco_clock.tcl``). A gate whose group is more than 30 ps off the
+mean takes its clock from the buffer of the ungated tree that brings the
+group to 25 ps off the mean on its own side, and a leaf buffer whose
+registers are still that far off takes its clock from its gate or an inner
+buffer of its gate's subtree. Buffers left without a load are removed. Early
+registers that remain more than 35 ps ahead of the mean get a BUFx2 on
+their leaf net, as in run 18.
+
+Run 19 is three trials of the ECO stage's repair part on run 16's final
+database, stopped before detailed routing, which set the limits above. The
+figures are the ECO session's own, with the moved nets unextracted.
+
+.. table:: ECO repair trials (run 19)
+
+   =====================================  ======  =======  =============  ======  =========================
+   Trial                                  Gates   Leaves   Hold buffers   Setup   Port registers from mean
+   =====================================  ======  =======  =============  ======  =========================
+   Groups moved to the mean               27      --       325            +1.3    -31.7 to +56.5 ps
+   Groups moved to 15 ps, leaf moves      30      8        235            +1.1    -39.7 to +67.8 ps
+   Groups moved to 25 ps, inner sources   17      7        182            +0.3    -27.9 to +33.1 ps
+   =====================================  ======  =======  =============  ======  =========================
+
+Every picosecond that an early input group moves later is hold that its
+port paths lose against the minimum input delay of 0 ps, and the first
+trial paid for it with 325 hold buffers, most of them in the west strip.
+The second let leaf buffers take their clock from other leaves, which
+chained the leaves of egress lane 3 and spread that lane over 107 ps. The
+third is the committed stage.
+
+2. ECO stage
+============
+
+Run 20 is the ECO stage of commit 0aa3749 on run 16's final database,
+started with the stage's own command (``openroad -no_init -exit
+flow/eco.tcl`` with ``BUILD``, ``SDC`` and ``THREADS=8`` as make sets
+them) in the clean build, whose earlier stamps date from commit f773a69.
+Its repair part repeated the third trial exactly. The stage destroyed the
+wires of 3,692 nets, those on the 233 changed cells, on the cells within
+1 um of them and the clock nets that the moves changed, and routed them
+again. The first route attempt ended its first two iterations with 5,965
+and 1,461 violations, and stopped at the start of the third on the pin
+that had stopped run 18.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_egress.g_lane\[15\].lane_data\[42\]_reg/SE does not have access point
+
+That flop lies 7.9 um from the nearest changed cell, so the nets beside
+the changed cells were not the cause. The router raises this error when a
+region's worker holds a pin that a route in the region touches while every
+access point of the pin lies outside the region. The ECO session computes
+pin access anew, so a kept route can end on a pin where no new access
+point lies, and that shows only when a later iteration rips up the net
+near the pin.
+
+The stage's second attempt destroyed the wires of that flop's nets and of
+its neighbours' and called the router again in the same session. The
+router kept its state between the two calls (the second began with the
+first one's 1,461 violations) and ended its first two iterations with 7,442
+and 2,913 violations, then stopped in the third on another untouched scan
+pin. The third attempt was stopped by hand, 3 h 30 min after the stage
+began.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ingress_b.g_entry\[1\].g_lane\[3\].lane_data\[36\]_reg/SI does not have access point
+
+All four pins named in runs 18 and 20 are SE or SI pins of scan flops, far
+from any change. The ECO stage therefore also destroys the wires of every
+net on a scan flop's SE or SI pin (commit 65c2659), which are the leaf
+nets of the scan_en tree and the output nets of the flops ahead in each
+chain. Each route attempt costs over an hour at
+8 threads before its third iteration, where all four stops came.
+
+3. Not done
+===========
+
+The ECO stage of commit 65c2659 (run 21) is not recorded here, so the ECO
+database, its sign-off run and the hand-off views of the clean build are
+still missing, and ``make signoff`` has not yet run through. The port
+skew of run 17 (77.2 ps at SS) therefore stands, and the gate moves above
+are judged only by the ECO session's own estimate.
