@@ -114,11 +114,57 @@ nets of the scan_en tree and the output nets of the flops ahead in each
 chain. Each route attempt costs over an hour at
 8 threads before its third iteration, where all four stops came.
 
-3. Not done
+3. ECO stage with the scan nets rerouted
+=========================================
+
+Run 21 is the ECO stage of commit 65c2659 on run 16's final database,
+started the same way. Its repair part repeated the third trial, and it
+destroyed the wires of 15,786 nets, the scan nets included. The route
+needed one attempt and met no DRT-1231. It ended its iterations with
+15,123, 2,089 and 1,765 violations and then 0, and the whole stage took
+10,306 s at 8 threads. The stage's own report after extraction is below.
+
+.. code-block:: text
+
+   setup WNS at ss before             -5.7 ps
+   hold WNS at ff before             -59.9 ps
+   slew violations before               63
+   nets rerouted                     15786
+   route attempts                        1
+   router violations                     0
+   setup WNS at ss after             -11.6 ps
+   hold WNS at ff after              -37.7 ps
+   slew violations after                 6
+
+A plain report on the extracted ECO database with scan_en free reads
+-11.6 ps of setup at SS into lane 3 of the arbiter register, and -22.0 ps
+of hold at FF on the SI pins of egress lane 2, whose gate the ECO moved.
+``make check-skew`` on it (with its SPEF) is compared with run 16's final
+database below.
+
+.. table:: Port registers on clk before and after the ECO stage
+
+   ==========================  ================  =================
+   Figure                      Run 16 (final)    Run 21 (ECO)
+   ==========================  ================  =================
+   Spread at SS                137.3 ps          91.9 ps
+   Spread at FF                76.4 ps           71.3 ps
+   Offset from mean at SS      -58 to +79 ps     -32.5 to +59.4 ps
+   Mean insertion at SS        384.1 ps          382.8 ps
+   ==========================  ================  =================
+
+The early side now lies within the tool's 45.5 ps, and the late side does
+not. The worst group, entry 0 of stack A's lane 0, sits at +59.4 ps where
+the ECO session estimated +17. The session times a moved clock net without
+its wire, and the branch allowance of 0.002 ps/um2 undercounts a long
+branch, so groups fed from distant buffers land late. The setup and hold
+misses above come from the same error on the moved lanes.
+
+4. Not done
 ===========
 
-The ECO stage of commit 65c2659 (run 21) is not recorded here, so the ECO
-database, its sign-off run and the hand-off views of the clean build are
-still missing, and ``make signoff`` has not yet run through. The port
-skew of run 17 (77.2 ps at SS) therefore stands, and the gate moves above
-are judged only by the ECO session's own estimate.
+Run 21's database was not signed off whole, and no hand-off views were
+written from it. Its GDS was streamed with the stage's command (22 s). ``make signoff`` has therefore
+still not run through. The next step is a second ECO round on run 21's
+database that reads its extracted parasitics, judges the moved groups by
+them, and repairs the remaining setup, hold and slew misses.

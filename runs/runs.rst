@@ -40,6 +40,7 @@ estimate. Area is the Liberty area of cells, taps and macros.
    18   ECO, failed        979b14b  ECO          --      --      --       --        --     --          clean_pass.rst
    19   ECO repair trials  0aa3749  ECO repair   +0.3    --      +5.0     --        --     --          eco_pass.rst
    20   ECO, failed        0aa3749  ECO          --      --      --       --        --     --          eco_pass.rst
+   21   ECO                65c2659  ECO          -11.6   --      -37.7    --        0      --          eco_pass.rst
    ===  =================  =======  ===========  ======  ======  =======  ========  =====  ==========  ==========================
 
 Run 1 counted 41,894 cells at synthesis with SLOTS at 128, the top of the
@@ -66,7 +67,9 @@ in detailed routing on two pins without an access point (DRT-1231). Run 19
 tried the repair part of the ECO stage three ways on the same database,
 and its row holds the committed trial's figures as the ECO session
 estimates them. Run 20, the whole ECO stage with those moves, stopped in
-detailed routing on scan pins twice more.
+detailed routing on scan pins twice more. Run 21, which also reroutes the
+scan nets, routed clean, and its figures are the flow's own with scan_en
+free, before any sign-off run.
 
 2. RTL freeze
 =============
