@@ -160,11 +160,31 @@ its wire, and the branch allowance of 0.002 ps/um2 undercounts a long
 branch, so groups fed from distant buffers land late. The setup and hold
 misses above come from the same error on the moved lanes.
 
+Run 22 is ``signoff run signoff/d2d_tx.toml -D build=build/clean --only
+timing -j 8`` on run 21's database, with its own output folder. Its
+timing results by mode and corner are listed below, in ps.
+
+.. table:: Sign-off timing of the ECO database (run 22)
+
+   ==================  ==========  ==========  ==============================================
+   Item                Run 17      Run 22      Worst path in run 22
+   ==================  ==========  ==========  ==============================================
+   Setup, func, SS     +4.8        -11.6       u_arbiter.current_stack_reg to arbiter lane 3
+   Hold, func, FF      +2.3        -22.0       egress lane 5 QN to an SI pin of egress lane 2
+   Hold, shift, SS     -102.8      -19.4       scan_in[0] to an SI pin of stack A entry 1
+   Hold, shift, FF     -63.3       -38.6       the same path
+   Slew, SS            63 pins     6 pins      0.492 ns on lane 15's write register D pin
+   ==================  ==========  ==========  ==============================================
+
+The ECO stage cut the shift-mode hold miss and the slew misses but did
+not close them, and it opened setup and functional hold on the lanes whose
+clock it moved. Port skew was not part of run 22.
+
 4. Not done
 ===========
 
-Run 21's database was not signed off whole, and no hand-off views were
-written from it. Its GDS was streamed with the stage's command (22 s). ``make signoff`` has therefore
+Run 21's database was signed off only for timing (run 22), and no
+hand-off views were written from it. Its GDS was streamed with the stage's command (22 s). ``make signoff`` has therefore
 still not run through. The next step is a second ECO round on run 21's
 database that reads its extracted parasitics, judges the moved groups by
 them, and repairs the remaining setup, hold and slew misses.
