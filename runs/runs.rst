@@ -41,7 +41,7 @@ estimate. Area is the Liberty area of cells, taps and macros.
    19   ECO repair trials  0aa3749  ECO repair   +0.3    --      +5.0     --        --     --          eco_pass.rst
    20   ECO, failed        0aa3749  ECO          --      --      --       --        --     --          eco_pass.rst
    21   ECO                65c2659  ECO          -11.6   --      -37.7    --        0      --          eco_pass.rst
-   22   ECO timing         e6f0d46  sign-off     -11.6   -24.9   -38.6    --        --     --          eco_pass.rst
+   22   ECO timing         9354437  sign-off     -11.6   -24.9   -38.6    --        --     --          eco_pass.rst
    ===  =================  =======  ===========  ======  ======  =======  ========  =====  ==========  ==========================
 
 Run 1 counted 41,894 cells at synthesis with SLOTS at 128, the top of the
