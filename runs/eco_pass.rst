@@ -178,7 +178,8 @@ timing results by mode and corner are listed below, in ps.
 
 The ECO stage cut the shift-mode hold miss and the slew misses but did
 not close them, and it opened setup and functional hold on the lanes whose
-clock it moved. Port skew was not part of run 22.
+clock it moved. Run 22 was stopped by hand before it reported its clock
+checks, so sign-off's port skew was not read on the ECO database.
 
 4. Not done
 ===========
