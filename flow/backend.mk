@@ -3,7 +3,7 @@
 # ============================================================================
 
 HANDOFF        := $(BUILD)/handoff
-HANDOFF_SOURCE ?= 6_eco
+HANDOFF_SOURCE ?= 6_eco2
 OFFSCREEN      := env QT_QPA_PLATFORM=offscreen
 
 .PHONY: scan cts groute droute finish gds eco handoff full-flow
@@ -14,7 +14,7 @@ groute:  $(BUILD)/5_1_grt.odb
 droute:  $(BUILD)/5_2_route.odb
 finish:  $(BUILD)/6_final.odb
 gds:     $(BUILD)/6_final.gds
-eco:     $(BUILD)/6_eco.odb $(BUILD)/6_eco.gds
+eco:     $(BUILD)/6_eco2.odb $(BUILD)/6_eco2.gds
 
 BACKEND_INPUTS := $(FLOW)/read_libs.tcl $(FLOW)/set_rc.tcl $(SDC) $(COMMON)
 
@@ -80,21 +80,52 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.md5
 # ECO
 # ----------------------------------------------------------------------------
 
-# With nothing to fix, eco.tcl copies the final database and its views.
-$(STAMPS)/eco.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(FLOW)/eco.tcl $(FLOW)/eco_clock.tcl \
-		$(BACKEND_INPUTS) FORCE
+# Two rounds, each on the extracted parasitics of the database before it.
+# With nothing to fix, a round copies its input database and views. A route
+# attempt that a pin without access point stops exits with 3, and the next
+# one starts from the round's global-route checkpoint.
+ECO_INPUTS := $(addprefix $(FLOW)/,eco.tcl eco_clock.tcl eco_nets.tcl eco_route.tcl eco_timing.tcl) \
+	$(BACKEND_INPUTS)
+
+# $(1) log name, $(2) input stage, $(3) output stage
+define eco_round
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); \
+	env ECO_FROM=$(2) ECO_TO=$(3) $(OPENROAD) $(FLOW)/eco.tcl > $(BUILD)/logs/$(1).log 2>&1; \
+	status=$$?; \
+	for attempt in 2 3; do \
+		[ $$status -eq 3 ] || break; \
+		env ECO_TO=$(3) ATTEMPT=$$attempt $(OPENROAD) $(FLOW)/eco_route.tcl \
+			> $(BUILD)/logs/$(1)_$$attempt.log 2>&1; \
+		status=$$?; \
+	done; \
+	if [ $$status -ne 0 ]; then \
+		tail -n 30 $(BUILD)/logs/$(1)*.log; echo "$(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$(1).time
+endef
+
+$(STAMPS)/eco.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.md5
-	$(call run,6_3_eco,$(OPENROAD) $(FLOW)/eco.tcl)
+	$(call eco_round,6_3_eco,6_final,6_eco)
 
 $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.spef: $(BUILD)/6_eco.odb ;
 
-$(STAMPS)/eco_gds.md5: $(BUILD)/6_eco.def $(FLOW)/stream_gds.py $(BUILD)/kit/manifest.txt FORCE
+$(STAMPS)/eco2.md5: $(BUILD)/6_eco.odb $(BUILD)/6_eco.spef $(ECO_INPUTS) FORCE
 	$(stamp)
 
-$(BUILD)/6_eco.gds: $(STAMPS)/eco_gds.md5
-	$(call run,6_4_eco_gds,$(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/6_eco.def $@)
+$(BUILD)/6_eco2.odb: $(STAMPS)/eco2.md5
+	$(call eco_round,6_4_eco2,6_eco,6_eco2)
+
+$(BUILD)/6_eco2.def $(BUILD)/6_eco2.v $(BUILD)/6_eco2.spef: $(BUILD)/6_eco2.odb ;
+
+$(STAMPS)/eco_gds.md5: $(BUILD)/6_eco2.def $(FLOW)/stream_gds.py $(BUILD)/kit/manifest.txt FORCE
+	$(stamp)
+
+$(BUILD)/6_eco2.gds: $(STAMPS)/eco_gds.md5
+	$(call run,6_5_eco_gds,$(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/6_eco2.def $@)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -25,8 +25,11 @@ proc late_arrival {pin} {
 
 # Gives the pins a buffer of their own on the net that clocks them now, at
 # their centre.
-proc buffer_clock_pins {pins prefix} {
+proc buffer_clock_pins {pins prefix {cell ""}} {
     global eco_clock_buffer
+    if {$cell eq ""} {
+        set cell $eco_clock_buffer
+    }
     set net [get_nets -of_objects [lindex $pins 0]]
     set xs {}
     set ys {}
@@ -37,7 +40,7 @@ proc buffer_clock_pins {pins prefix} {
     }
     set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
     set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-    set buffer [insert_buffer -buffer_cell $eco_clock_buffer -net $net -load_pins $pins \
+    set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
         -location [list $x $y] -buffer_name ${prefix}_ -net_name ${prefix}_net_]
     [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
     return $buffer
@@ -87,15 +90,23 @@ foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
 # limit takes its clock from another buffer of its own branch (the ungated
 # tree for a gate, the gate's subtree for a leaf buffer). The new source is
 # the one that brings the group back to the kept offset on its own side of
-# the mean, searched within 100 um with the branch wire counted at
-# 0.002 ps/um2, and only where that is 2 ps closer than the present one.
+# the mean, searched within 100 um, and only where that is 2 ps closer than
+# the present one. The new branch is counted at 0.002 ps/um2 of its length
+# squared, and the source's own delay rises by 0.05 ps for each um of branch
+# wire that the moves hang on it. The second term was missing in the first
+# round on 6_final, and eight lane gates moved to one buffer over 76 to 100
+# um came out 48 to 53 ps behind it, where 15 to 20 had been estimated.
 # Groups move no further than that, because every picosecond moved costs
 # hold at the early inputs and setup at the late ones. A leaf buffer takes
-# its clock from the gate or an inner buffer, never from another leaf. A
+# its clock from an inner buffer of its gate's subtree, never from another
+# leaf or from the gate, whose ICGx1 slows with each buffer hung on it. A
 # buffer left without a load goes.
 set group_limit_ps 30.0
 set group_kept_ps  25.0
 set tap_radius_um 100.0
+set branch_ps_per_um2 0.002
+set source_ps_per_um  0.05
+set source_wire [dict create]
 
 proc driver_pin {pin} {
     return [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
@@ -192,7 +203,7 @@ proc output_of {inst} {
 # Moves a clock input to the source output that suits the target arrival
 # best, and takes out the buffers that the old branch leaves unloaded.
 proc move_clock_input {input sources target} {
-    global tap_radius_um eco_nets file gone
+    global tap_radius_um branch_ps_per_um2 source_ps_per_um source_wire eco_nets file gone
     lassign [centre $input] x y
     set best ""
     set best_miss [expr {abs([late_arrival [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]] - $target) - 2.0}]
@@ -203,12 +214,17 @@ proc move_clock_input {input sources target} {
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$distance > $tap_radius_um} continue
         if {[below [$output getNet] [$input getInst]]} continue
+        set added $distance
+        if {[dict exists $source_wire $source]} {
+            set added [expr {$added + [dict get $source_wire $source]}]
+        }
         set arrival [expr {[late_arrival [get_pins [$source getName]/[[$output getMTerm] getName]]] \
-            + 0.002 * $distance * $distance}]
+            + $branch_ps_per_um2 * $distance * $distance + $source_ps_per_um * $added}]
         set miss [expr {abs($arrival - $target)}]
         if {$miss < $best_miss} {
             set best $source
             set best_miss $miss
+            set best_distance $distance
         }
     }
     set old [$input getNet]
@@ -222,6 +238,11 @@ proc move_clock_input {input sources target} {
     $input disconnect
     $input connect $new
     dict set eco_nets [$new getName] $new
+    set wire $best_distance
+    if {[dict exists $source_wire $best]} {
+        set wire [expr {$wire + [dict get $source_wire $best]}]
+    }
+    dict set source_wire $best $wire
 
     set removed 0
     set net $old
@@ -237,8 +258,8 @@ proc move_clock_input {input sources target} {
         set net $upstream
     }
     dict set eco_nets [$net getName] $net
-    puts $file [format "  %-52s from %s, %d buffers removed" \
-        [string map {\\ {}} [[$input getInst] getName]] [$best getName] $removed]
+    puts $file [format "  %-52s from %s, %.0f um, %.1f ps off target, %d buffers removed" \
+        [string map {\\ {}} [[$input getInst] getName]] [$best getName] $best_distance $best_miss $removed]
     return 1
 }
 
@@ -305,7 +326,38 @@ foreach pin $clk_pins {
 set mean_before [port_mean]
 puts $file "port register gates moved"
 set moved 0
+
+# Gates off the limit on one side that share a source net get a tap buffer
+# at their centre, and the tap then takes its clock as one group. Eight
+# lane gates that the first round hung 76 to 100 um from one buffer shared
+# its branch, and came out 48 to 53 ps behind it.
+set tap_buffer BUFx4_ASAP7_75t_[lindex $vt_flavours 0]
+set shared [dict create]
 dict for {name pins} $groups {
+    set clock [clock_pin [dict get $gates $name]]
+    lassign [group_target $clock $pins $mean_before] offset target
+    if {abs($offset) <= $group_limit_ps} continue
+    set side [expr {$offset > 0 ? "late" : "early"}]
+    dict lappend shared "[get_full_name [get_nets -of_objects $clock]] $side" $name
+}
+set tapped [dict create]
+set taps 0
+dict for {key names} $shared {
+    if {[llength $names] < 2} continue
+    set clocks [lmap name $names {clock_pin [dict get $gates $name]}]
+    set tap [sta::sta_to_db_inst [buffer_clock_pins $clocks clkbuf_tap_$taps $tap_buffer]]
+    incr taps
+    set pins [concat {*}[lmap name $names {dict get $groups $name}]]
+    lassign [group_target [get_pins [$tap getName]/A] $pins $mean_before] offset target
+    puts $file [format "  %s for %d gates on %s" [$tap getName] [llength $names] $key]
+    incr moved [move_clock_input [$tap findITerm A] [dict get $branches port:clk] $target]
+    foreach name $names {
+        dict set tapped $name 1
+    }
+}
+
+dict for {name pins} $groups {
+    if {[dict exists $tapped $name]} continue
     set gate [dict get $gates $name]
     set clock [clock_pin $gate]
     lassign [group_target $clock $pins $mean_before] offset target
@@ -339,14 +391,12 @@ dict for {name pins} $leaves {
             }
         }
     }
-    if {![string match port:* $branch] && $branch ne "-"} {
-        lappend sources [$block findInst $branch]
-    }
     incr leaf_moves [move_clock_input $input $sources $target]
 }
 set mean_after [port_mean]
 puts [format "port registers: %d gates and %d leaf buffers moved, clk mean %.1f ps before, %.1f after" \
     $moved $leaf_moves $mean_before $mean_after]
+puts $file [format "%-28s %10d" "port gate taps" $taps]
 puts $file [format "%-28s %10d" "port gates moved" $moved]
 puts $file [format "%-28s %10d" "port leaf buffers moved" $leaf_moves]
 

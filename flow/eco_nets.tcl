@@ -1,0 +1,65 @@
+# ============================================================================
+# eco_nets.tcl : nets that an ECO round routes again
+# ============================================================================
+
+set bin [ord::microns_to_dbu 10.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+            dict lappend bins $bx,$by $inst
+        }
+    }
+}
+
+proc add_nets {inst {terms {}}} {
+    upvar nets nets
+    foreach iterm [$inst getITerms] {
+        if {[llength $terms] && [[$iterm getMTerm] getName] ni $terms} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+
+# Standard cells within the margin (um) of the instance's box
+proc neighbours {inst margin} {
+    upvar #0 bin bin bins bins
+    set margin [ord::microns_to_dbu $margin]
+    set box [$inst getBBox]
+    set xl [expr {[$box xMin] - $margin}]
+    set yl [expr {[$box yMin] - $margin}]
+    set xh [expr {[$box xMax] + $margin}]
+    set yh [expr {[$box yMax] + $margin}]
+    set found [dict create]
+    for {set bx [expr {$xl / $bin}]} {$bx <= $xh / $bin} {incr bx} {
+        for {set by [expr {$yl / $bin}]} {$by <= $yh / $bin} {incr by} {
+            if {![dict exists $bins $bx,$by]} continue
+            foreach other [dict get $bins $bx,$by] {
+                if {[[$other getMaster] isBlock]} continue
+                set near [$other getBBox]
+                if {[$near xMax] < $xl || [$near xMin] > $xh || [$near yMax] < $yl || [$near yMin] > $yh} continue
+                dict set found $other 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+proc add_neighbours {inst} {
+    upvar nets nets
+    foreach other [neighbours $inst 1.0] {
+        add_nets $other
+    }
+}
+
+proc destroy_wires {nets} {
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
