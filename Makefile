@@ -42,7 +42,7 @@ ci: bench xcheck early check-floorplan check-util ci-slvt
 # Sign-off from a clean build folder
 # ----------------------------------------------------------------------------
 
-FINAL := $(BUILD)/6_eco2
+FINAL := $(BUILD)/6_eco3
 
 # The project's checks run whatever the sign-off verdict, and the target
 # fails if either does.

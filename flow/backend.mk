@@ -3,7 +3,7 @@
 # ============================================================================
 
 HANDOFF        := $(BUILD)/handoff
-HANDOFF_SOURCE ?= 6_eco2
+HANDOFF_SOURCE ?= 6_eco3
 OFFSCREEN      := env QT_QPA_PLATFORM=offscreen
 
 .PHONY: scan cts groute droute finish gds eco handoff full-flow
@@ -14,7 +14,7 @@ groute:  $(BUILD)/5_1_grt.odb
 droute:  $(BUILD)/5_2_route.odb
 finish:  $(BUILD)/6_final.odb
 gds:     $(BUILD)/6_final.gds
-eco:     $(BUILD)/6_eco2.odb $(BUILD)/6_eco2.gds
+eco:     $(BUILD)/6_eco3.odb $(BUILD)/6_eco3.gds
 
 BACKEND_INPUTS := $(FLOW)/read_libs.tcl $(FLOW)/set_rc.tcl $(SDC) $(COMMON)
 
@@ -80,18 +80,20 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.md5
 # ECO
 # ----------------------------------------------------------------------------
 
-# Two rounds, each on the extracted parasitics of the database before it.
-# With nothing to fix, a round copies its input database and views. A route
+# Three rounds, each on the extracted parasitics of the database before it.
+# The first two also move clock inputs, and the third repairs timing and
+# slew only. With nothing to fix, a round copies its input database and
+# views. A route
 # attempt that a pin without access point stops exits with 3, and the next
 # one starts from the round's global-route checkpoint.
 ECO_INPUTS := $(addprefix $(FLOW)/,eco.tcl eco_clock.tcl eco_nets.tcl eco_route.tcl eco_timing.tcl) \
 	$(BACKEND_INPUTS)
 
-# $(1) log name, $(2) input stage, $(3) output stage
+# $(1) log name, $(2) input stage, $(3) output stage, $(4) clock moves (1 or 0)
 define eco_round
 	@mkdir -p $(BUILD)/logs
 	@start=$$(date +%s); \
-	env ECO_FROM=$(2) ECO_TO=$(3) $(OPENROAD) $(FLOW)/eco.tcl > $(BUILD)/logs/$(1).log 2>&1; \
+	env ECO_FROM=$(2) ECO_TO=$(3) ECO_CLOCK=$(4) $(OPENROAD) $(FLOW)/eco.tcl > $(BUILD)/logs/$(1).log 2>&1; \
 	status=$$?; \
 	for attempt in 2 3; do \
 		[ $$status -eq 3 ] || break; \
@@ -109,7 +111,7 @@ $(STAMPS)/eco.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_INPUTS) FORC
 	$(stamp)
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.md5
-	$(call eco_round,6_3_eco,6_final,6_eco)
+	$(call eco_round,6_3_eco,6_final,6_eco,1)
 
 $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.spef: $(BUILD)/6_eco.odb ;
 
@@ -117,15 +119,23 @@ $(STAMPS)/eco2.md5: $(BUILD)/6_eco.odb $(BUILD)/6_eco.spef $(ECO_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD)/6_eco2.odb: $(STAMPS)/eco2.md5
-	$(call eco_round,6_4_eco2,6_eco,6_eco2)
+	$(call eco_round,6_4_eco2,6_eco,6_eco2,1)
 
 $(BUILD)/6_eco2.def $(BUILD)/6_eco2.v $(BUILD)/6_eco2.spef: $(BUILD)/6_eco2.odb ;
 
-$(STAMPS)/eco_gds.md5: $(BUILD)/6_eco2.def $(FLOW)/stream_gds.py $(BUILD)/kit/manifest.txt FORCE
+$(STAMPS)/eco3.md5: $(BUILD)/6_eco2.odb $(BUILD)/6_eco2.spef $(ECO_INPUTS) FORCE
 	$(stamp)
 
-$(BUILD)/6_eco2.gds: $(STAMPS)/eco_gds.md5
-	$(call run,6_5_eco_gds,$(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/6_eco2.def $@)
+$(BUILD)/6_eco3.odb: $(STAMPS)/eco3.md5
+	$(call eco_round,6_5_eco3,6_eco2,6_eco3,0)
+
+$(BUILD)/6_eco3.def $(BUILD)/6_eco3.v $(BUILD)/6_eco3.spef: $(BUILD)/6_eco3.odb ;
+
+$(STAMPS)/eco_gds.md5: $(BUILD)/6_eco3.def $(FLOW)/stream_gds.py $(BUILD)/kit/manifest.txt FORCE
+	$(stamp)
+
+$(BUILD)/6_eco3.gds: $(STAMPS)/eco_gds.md5
+	$(call run,6_6_eco_gds,$(PYTHON_EXE) $(FLOW)/stream_gds.py $(BUILD)/6_eco3.def $@)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

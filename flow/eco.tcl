@@ -8,7 +8,7 @@ set build   $env(BUILD)
 set reports $build/reports
 
 # One round reads the routed database ECO_FROM with its parasitics and
-# writes ECO_TO (6_final to 6_eco, then 6_eco to 6_eco2).
+# writes ECO_TO (6_final to 6_eco, 6_eco to 6_eco2, 6_eco2 to 6_eco3).
 set from $env(ECO_FROM)
 set to   $env(ECO_TO)
 read_db $build/$from.odb
@@ -64,7 +64,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-source [file dirname [info script]]/eco_clock.tcl
+# The last round repairs timing and slew only (ECO_CLOCK 0). Its clock
+# moves would rest on the session's estimate of a new branch, which the
+# second round's extraction read up to 20 ps short.
+set eco_nets [dict create]
+if {$env(ECO_CLOCK)} {
+    source [file dirname [info script]]/eco_clock.tcl
+}
 
 repair_design
 repair_timing -setup -setup_margin 0

@@ -287,8 +287,6 @@ proc group_target {input pins mean} {
     return [list $offset [expr {[late_arrival $input] - $shift}]]
 }
 
-set eco_nets [dict create]
-
 set clk_pins {}
 foreach instance [dict values $port_registers] {
     set pin [clock_pin $instance]
