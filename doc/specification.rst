@@ -515,7 +515,11 @@ the port registers. The ECO stage moves the clock input of such a gate,
 and then of any leaf buffer still that far off, to the buffer of the same
 branch whose arrival leaves the group 25 ps from the mean on its own side.
 Groups are moved no further, because each picosecond moved is hold lost at
-the early inputs and setup lost at the late ones.
+the early inputs and setup lost at the late ones. Gates off the limit that
+share one source net first get a tap buffer at their centre, so that a
+long branch carries one load. The ECO runs in two rounds, and the second
+judges the groups by the first round's extracted parasitics, since the
+session that moves a clock net times it without its wire.
 
 9. Floorplan
 ============

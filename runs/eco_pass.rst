@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===================================================
-d2d_tx ECO stage of the clean build (runs 19 to 21)
+d2d_tx ECO stage of the clean build (runs 19 to 25)
 ===================================================
 
 1. Port-register clock groups
@@ -181,7 +181,154 @@ not close them, and it opened setup and functional hold on the lanes whose
 clock it moved. Run 22 was stopped by hand before it reported its clock
 checks, so sign-off's port skew was not read on the ECO database.
 
-4. Not done
+4. Sign-off of the first round
+==============================
+
+Run 23 is the whole sign-off run on run 21's database, ``signoff run
+signoff/d2d_tx.toml -D build=build/clean -D layout=6_eco -j 6 --record``
+with its own output folder, at commit c11479e. It recorded its figures in
+``runs/signoff.csv`` and ended as below.
+
+.. code-block:: text
+
+   SIGNOFF FAIL d2d_tx (not signed off): 25 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+DRC, LVS, equivalence, IR drop, routing and the bench passed. Its timing
+figures equal run 22's. The clock-pin slew of run 17 no longer fails, so
+its pending row failed as stale, and port skew failed at every corner on
+the lanes of section 3.
+
+.. table:: Port skew in sign-off (runs 17 and 23)
+
+   ======  ==========  ==========  ==========================================  ============
+   Corner  Run 17      Run 23      Worst register in run 23                    Over (23)
+   ======  ==========  ==========  ==========================================  ============
+   SS      77.2 ps     57.5 ps     stack A entry 0 lane 0, 442.2 ps            512
+   TT      55.2 ps     51.4 ps     the same register, 340.4 ps                 319
+   FF      within      47.5 ps     the same register, 283.6 ps                 79
+   ======  ==========  ==========  ==========================================  ============
+
+The limit is 45.5 ps (5% of the period) from the mean at each corner. The
+late lanes are those that the first round hung on delaybuf_0_clk. A
+timing session on run 21's database with its extracted parasitics, from a
+script that was not committed, shows the cause. The round moved eight
+lane gates (lane 0 of stack A, entries 0 and 1, and lane 1 of both stacks,
+entries 0 to 2) onto that one buffer, 76 to 100 um away, and the shared
+branch put each gate 48 to 53 ps behind the buffer's output, where the
+session had counted 12 to 20 ps. The other gates moved over 55 to 90 um
+came out 10 to 15 ps behind their new source, close to the allowance.
+
+5. Second ECO round
+===================
+
+The second round (commit c063df4) runs the ECO stage again on the first
+round's database and reads its extracted parasitics, so every group is
+judged by its routed clock. Three changes to the clock moves came from the
+diagnosis above. Gates off the limit that share one source net first get
+a BUFx4 tap at their centre, so that a long branch carries one load. A
+source's delay is taken to rise by 0.05 ps for each um of branch wire hung
+on it, the figure that the eight gates on delaybuf_0_clk give. Leaf
+buffers no longer take their clock from an ICGx1. The stage also reroutes
+the SE and SI nets only of scan flops within 20 um of a change, and a
+route attempt that DRT-1231 stops now ends its session, so that the next
+one starts from the round's global-route checkpoint.
+
+Run 24 is that round on run 21's database in the clean build, started
+with the commands of make's ECO recipe at 8 threads. Its report is below.
+
+.. code-block:: text
+
+   setup WNS at ss before            -11.6 ps
+   hold WNS at ff before             -38.3 ps
+   slew violations before                6
+     clkbuf_tap_0_26113 for 8 gates on delaynet_0_clk late
+     clkbuf_tap_0_26113       from clkbuf_leaf_37_clk, 58 um, 0.3 ps off target
+     clkbuf_tap_1_26114 for 3 gates on delaynet_20_clk late
+     clkbuf_tap_1_26114       from delaybuf_40_clk, 96 um, 0.9 ps off target
+     clkbuf_tap_2_26115 for 3 gates on clknet_leaf_5_clk early
+     clkbuf_tap_2_26115       from delaybuf_43_clk, 64 um, 0.3 ps off target
+   port gates moved                      4
+   port leaf buffers moved               7
+   port clock buffers                   12
+   cells changed                       199
+   scan flops near changes            6915
+   nets rerouted                      9868
+   route attempts                        1
+   router violations                     0
+   setup WNS at ss after               7.2 ps
+   hold WNS at ff after               -5.0 ps
+   slew violations after                 3
+
+The session repaired setup with 9 threshold-voltage swaps and hold with
+166 buffers. The route needed one attempt and met no DRT-1231. Its
+iterations ended with 7,573, 1,005, 846, 25, 2, 2 and 0 violations in
+2 h 23 min, and the whole round took 9,510 s. ``make check-skew`` on the
+new database is compared with the earlier ones below.
+
+.. table:: Port registers on clk after each round (make check-skew)
+
+   ==========================  ================  =================  =================
+   Figure                      Run 16 (final)    Run 21 (round 1)   Run 24 (round 2)
+   ==========================  ================  =================  =================
+   Spread at SS                137.3 ps          91.9 ps            75.5 ps
+   Spread at FF                76.4 ps           71.3 ps            50.6 ps
+   Offset from mean at SS      -58 to +79 ps     -32.5 to +59.4 ps  -30.2 to +45.3 ps
+   Mean insertion at SS        384.1 ps          382.8 ps           383.7 ps
+   ==========================  ================  =================  =================
+
+The worst register is now one of the seven far egress registers of lane
+1, at +45.3 ps. A timing session on run 24's database with its SPEF (the
+uncommitted script of section 4) puts the eight gates behind the first
+tap 36 to 40 ps late as groups, where the ECO session had estimated 15 to
+16 ps. The session counted the trunk to the tap, but not the tap's own
+wire to its gates, 10 to 20 um each, so a new branch still lands about
+20 ps later than estimated. A third round with the same clock moves would
+have replaced that tap with another on the same source, as its trial on
+run 24's database showed, so the third round moves no clock input.
+
+6. Sign-off of the second round
+===============================
+
+Run 25 is the whole sign-off run on run 24's database, ``signoff run
+signoff/d2d_tx.toml -D build=build/clean -D layout=6_eco2 -j 8 --record``
+with its own output folder, at commit c063df4. It recorded its figures in
+``runs/signoff.csv`` and ended as below.
+
+.. code-block:: text
+
+   SIGNOFF FAIL d2d_tx (not signed off): 25 passed; failed: slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Port skew now passes at every corner, and so does clock-pin slew, so the
+clocks check failed only on its three pending rows, which no longer match a
+miss. Setup passes, and the slack check failed on its stale setup row and
+on hold. The results that changed from run 23 are listed below.
+
+.. table:: Sign-off of the first and second ECO rounds (runs 23 and 25)
+
+   =======================  ==========  ==========  ==================================================
+   Item                     Run 23      Run 25      Worst in run 25
+   =======================  ==========  ==========  ==================================================
+   Setup, func, SS          -11.6 ps    +7.2 ps     --
+   Hold, func, FF           -22.0 ps    -5.0 ps     u_coalescer.tag_seq[116]_reg to egress lane 2 SI
+   Hold, shift, FF          -38.6 ps    -5.0 ps     the same path, 3 endpoints
+   Slew, SS                 6 pins      3 pins      367.4 ps on lane 15's write_data[26] D pin
+   Port skew, clk, SS       57.5 ps     43.8 ps     egress lane 1, lane_data[10], 429.0 ps
+   Port skew, clk, TT       51.4 ps     36.1 ps     the same register
+   Port skew, clk, FF       47.5 ps     31.2 ps     the same register
+   Clock-pin slew, TT       within      53.7 ps     stack A entry 2 lane 0, against 60 ps
+   =======================  ==========  ==========  ==================================================
+
+The port-skew limit is 45.5 ps. DRC, LVS, equivalence, IR drop, routing,
+power, the bench and gate-level simulation passed as in run 23. The
+project's checks on run 24's database passed utilization (51.3% of the
+core, final stage, not judged), SLVT share (4.3%), scan shift through all
+16 chains and the four-state check, and ``make check-skew`` failed on the
+specification's 30 ps spread and 300 ps insertion (table of section 5).
+The hand-off views (both timing models, the LEF abstract, the SDC and the
+pin order files) were written from run 24's database, each in a session
+of its own, in 2 to 3 minutes each.
+
+8. Not done
 ===========
 
 Run 21's database was signed off only for timing (run 22), and no

@@ -42,6 +42,9 @@ estimate. Area is the Liberty area of cells, taps and macros.
    20   ECO, failed        0aa3749  ECO          --      --      --       --        --     --          eco_pass.rst
    21   ECO                65c2659  ECO          -11.6   --      -37.7    --        0      --          eco_pass.rst
    22   ECO timing         9354437  sign-off     -11.6   -24.9   -38.6    --        --     --          eco_pass.rst
+   23   ECO sign-off       c11479e  sign-off     -11.6   -24.9   -38.6    --        0      21,195      eco_pass.rst
+   24   ECO round 2        c063df4  ECO          +7.2    --      -5.0     --        0      21,212      eco_pass.rst
+   25   round 2 sign-off   c063df4  sign-off     +7.2    0       -5.0     --        0      21,212      eco_pass.rst
    ===  =================  =======  ===========  ======  ======  =======  ========  =====  ==========  ==========================
 
 Run 1 counted 41,894 cells at synthesis with SLOTS at 128, the top of the
@@ -71,7 +74,10 @@ estimates them. Run 20, the whole ECO stage with those moves, stopped in
 detailed routing on scan pins twice more. Run 21, which also reroutes the
 scan nets, routed clean, and its figures are the flow's own with scan_en
 free. Run 22 is sign-off's timing check alone on run 21's database, whose
-hold figure is that of shift mode at FF.
+hold figure is that of shift mode at FF. Run 23 is the whole sign-off run
+on that database. Run 24 is the second ECO round on it, with the flow's
+own figures, and run 25 the whole sign-off run on run 24's database,
+whose hold figure is the same in both modes at FF.
 
 2. RTL freeze
 =============
