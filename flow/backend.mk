@@ -93,11 +93,11 @@ ECO_INPUTS := $(addprefix $(FLOW)/,eco.tcl eco_clock.tcl eco_nets.tcl eco_route.
 define eco_round
 	@mkdir -p $(BUILD)/logs
 	@start=$$(date +%s); \
-	env ECO_FROM=$(2) ECO_TO=$(3) ECO_CLOCK=$(4) $(OPENROAD) $(FLOW)/eco.tcl > $(BUILD)/logs/$(1).log 2>&1; \
+	$(OFFSCREEN) ECO_FROM=$(2) ECO_TO=$(3) ECO_CLOCK=$(4) $(OPENROAD) $(FLOW)/eco.tcl > $(BUILD)/logs/$(1).log 2>&1; \
 	status=$$?; \
 	for attempt in 2 3; do \
 		[ $$status -eq 3 ] || break; \
-		env ECO_TO=$(3) ATTEMPT=$$attempt $(OPENROAD) $(FLOW)/eco_route.tcl \
+		$(OFFSCREEN) ECO_TO=$(3) ATTEMPT=$$attempt $(OPENROAD) $(FLOW)/eco_route.tcl \
 			> $(BUILD)/logs/$(1)_$$attempt.log 2>&1; \
 		status=$$?; \
 	done; \

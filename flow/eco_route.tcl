@@ -109,3 +109,10 @@ puts $file [format "%-28s %10.1f ps" "hold WNS at ff after" [sta::worst_slack -m
 puts $file [format "%-28s %10d" "slew violations after" [sta::max_slew_violation_count]]
 puts $file [format "%-28s %10d" "capacitance violations after" [sta::max_capacitance_violation_count]]
 close $file
+
+# Layout picture with the power mesh and fill hidden, as at the final stage
+save_image -width 1600 \
+    -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} \
+    -display_option {{Instances/Physical/*} false} \
+    $reports/$to.png
