@@ -517,9 +517,10 @@ branch whose arrival leaves the group 25 ps from the mean on its own side.
 Groups are moved no further, because each picosecond moved is hold lost at
 the early inputs and setup lost at the late ones. Gates off the limit that
 share one source net first get a tap buffer at their centre, so that a
-long branch carries one load. The ECO runs in two rounds, and the second
-judges the groups by the first round's extracted parasitics, since the
-session that moves a clock net times it without its wire.
+long branch carries one load. The ECO runs in three rounds, each on the
+extracted parasitics of the round before, since the session that moves a
+clock net times it without its wire. The third round moves no clock input
+and repairs timing and slew only.
 
 9. Floorplan
 ============

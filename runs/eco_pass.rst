@@ -276,6 +276,10 @@ new database is compared with the earlier ones below.
    Mean insertion at SS        384.1 ps          382.8 ps           383.7 ps
    ==========================  ================  =================  =================
 
+The routed block of run 24 is shown in ``runs/eco_layout.png``, drawn
+with the final stage's save_image options in a session of its own and
+scaled to 700 pixels. The ECO route now draws the same picture itself.
+
 The worst register is now one of the seven far egress registers of lane
 1, at +45.3 ps. A timing session on run 24's database with its SPEF (the
 uncommitted script of section 4) puts the eight gates behind the first
@@ -328,11 +332,35 @@ The hand-off views (both timing models, the LEF abstract, the SDC and the
 pin order files) were written from run 24's database, each in a session
 of its own, in 2 to 3 minutes each.
 
+7. Third ECO round
+==================
+
+The third round (commit a63a8f8) runs the ECO stage on the second round's
+database with the clock moves left out (``ECO_CLOCK=0``), so it repairs
+slew and timing only. Run 26 is that round on run 24's database in the
+clean build, started with the commands of make's ECO recipe at 8 threads.
+Its session found setup met, repaired slew on two nets with one buffer
+and one resized cell, and repaired hold on 16 SI endpoints with 16
+buffers, against its 5 ps margin.
+
+Its route was much slower than the size of the change suggests. The
+router's first iteration took 55 minutes and ended with 2,398 violations,
+longer than the second round's first iteration with 199 changed cells.
+The router's progress report steps through every region of the die in
+each iteration, whatever the size of the change. The run was stopped by
+hand in the router's second iteration, so that the work could land within
+the session. No database came out of it, so the third round has not yet been judged by
+sign-off, and run 24's database is the newest routed one.
+
 8. Not done
 ===========
 
-Run 21's database was signed off only for timing (run 22), and no
-hand-off views were written from it. Its GDS was streamed with the stage's command (22 s). ``make signoff`` has therefore
-still not run through. The next step is a second ECO round on run 21's
-database that reads its extracted parasitics, judges the moved groups by
-them, and repairs the remaining setup, hold and slew misses.
+The third round has not run to the end, and sign-off has not read its
+database. The hand-off views (both timing models, the LEF abstract, the
+SDC, the pin order files, the GDS, the netlist and the SPEF) were written
+from run 24's database with the views stage's own commands in the clean
+build, not through make. ``make signoff`` has not run through from a clean
+checkout with the three ECO rounds, which at about 2.5 h of routing each
+would take near 11 h at 8 threads to the last GDS. A last round that
+keeps the routes of unchanged nets as special wires, as the ECO section of
+``signoff help closing`` describes, could shorten it, and was not tried.

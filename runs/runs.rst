@@ -45,6 +45,7 @@ estimate. Area is the Liberty area of cells, taps and macros.
    23   ECO sign-off       c11479e  sign-off     -11.6   -24.9   -38.6    --        0      21,195      eco_pass.rst
    24   ECO round 2        c063df4  ECO          +7.2    --      -5.0     --        0      21,212      eco_pass.rst
    25   round 2 sign-off   c063df4  sign-off     +7.2    0       -5.0     --        0      21,212      eco_pass.rst
+   26   ECO round 3        a63a8f8  stopped      --      --      --       --        --     --          eco_pass.rst
    ===  =================  =======  ===========  ======  ======  =======  ========  =====  ==========  ==========================
 
 Run 1 counted 41,894 cells at synthesis with SLOTS at 128, the top of the
@@ -77,7 +78,8 @@ free. Run 22 is sign-off's timing check alone on run 21's database, whose
 hold figure is that of shift mode at FF. Run 23 is the whole sign-off run
 on that database. Run 24 is the second ECO round on it, with the flow's
 own figures, and run 25 the whole sign-off run on run 24's database,
-whose hold figure is the same in both modes at FF.
+whose hold figure is the same in both modes at FF. Run 26, the third ECO
+round, was stopped in detailed routing.
 
 2. RTL freeze
 =============
