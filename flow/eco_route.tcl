@@ -76,11 +76,7 @@ puts $file [format "%-28s %10d" "router violations" [drt::detailed_route_num_drv
 # Fill, checkpoint and extraction
 # ----------------------------------------------------------------------------
 
-set fillers {}
-foreach vt $vt_flavours {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
+filler_placement $filler_cells
 check_placement
 global_connect
 

@@ -25,13 +25,7 @@ set block [ord::get_db_block]
 
 # Plain fillers only. The decap cells carry M1 shapes in their layout that
 # the LEF does not show, and after routing they can break spacing to wires.
-# Every flavour is offered, since the placer fills each gap with the
-# implant of its neighbours.
-set fillers {}
-foreach vt $vt_flavours {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
+filler_placement $filler_cells
 check_placement
 global_connect
 

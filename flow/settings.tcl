@@ -57,3 +57,14 @@ set threads            $env(THREADS)
 set place_density      0.60
 set hold_margin_ps     20
 set setup_margin_ps    0
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers in every flavour, since the placer fills each gap with the
+# implant of its neighbours
+set filler_cells {}
+foreach vt $vt_flavours {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
