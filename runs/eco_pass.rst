@@ -344,13 +344,14 @@ and one resized cell, and repaired hold on 16 SI endpoints with 16
 buffers, against its 5 ps margin.
 
 Its route was much slower than the size of the change suggests. The
-router's first iteration took 55 minutes and ended with 2,398 violations,
-longer than the second round's first iteration with 199 changed cells.
-The router's progress report steps through every region of the die in
-each iteration, whatever the size of the change. The run was stopped by
-hand in the router's second iteration, so that the work could land within
-the session. No database came out of it, so the third round has not yet been judged by
-sign-off, and run 24's database is the newest routed one.
+router's first two iterations took 55 and 46 minutes and ended with 2,398
+and 657 violations, about as long as the second round's (41 and 50
+minutes) with 199 changed cells. The router's progress report steps
+through every region of the die in each iteration, whatever the size of
+the change. The run was stopped by hand in the router's second iteration,
+so that the work could land within the session. No database came out of
+it, so the third round has not yet been judged by sign-off, and run 24's
+database is the newest routed one.
 
 8. Not done
 ===========
