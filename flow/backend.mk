@@ -84,9 +84,11 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.md5
 # The first two also move clock inputs, and the third gives the latest port
 # registers SLVT leaf buffers and repairs timing and slew. With nothing to
 # fix, a round copies its input database and views. The edits end at a
-# global-route checkpoint in DEF, and up to three route attempts start from
-# it. An attempt that a pin without access point or a leftover violation
-# stops exits with 3.
+# global-route checkpoint in DEF, and up to five route attempts follow. An
+# attempt that a pin without access point, a leftover violation or a corner
+# marker stops exits with 3, and after a corner marker the next attempt
+# starts from the routed result.
+ECO_ATTEMPTS := 5
 ECO_INPUTS := $(addprefix $(FLOW)/,eco.tcl eco_clock.tcl eco_hold.tcl eco_nets.tcl eco_ports.tcl eco_route.tcl eco_timing.tcl eco_vt.tcl) \
 	$(BACKEND_INPUTS)
 
@@ -97,8 +99,8 @@ define eco_round
 	$(OFFSCREEN) ECO_FROM=$(2) ECO_TO=$(3) ECO_CLOCK=$(4) $(OPENROAD) $(FLOW)/eco.tcl > $(BUILD)/logs/$(1).log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && [ -f $(BUILD)/$(3)_groute.def ]; then \
-		for attempt in 1 2 3; do \
-			$(OFFSCREEN) ECO_TO=$(3) ATTEMPT=$$attempt $(OPENROAD) $(FLOW)/eco_route.tcl \
+		for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+			$(OFFSCREEN) ECO_TO=$(3) ATTEMPT=$$attempt ATTEMPTS=$(ECO_ATTEMPTS) $(OPENROAD) $(FLOW)/eco_route.tcl \
 				> $(BUILD)/logs/$(1)_route_$$attempt.log 2>&1; \
 			status=$$?; \
 			[ $$status -eq 3 ] || break; \

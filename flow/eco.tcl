@@ -12,7 +12,8 @@ set reports $build/reports
 set from $env(ECO_FROM)
 set to   $env(ECO_TO)
 read_db $build/$from.odb
-file delete $build/${to}_groute.def $build/${to}_groute.guide $build/${to}_retry.txt
+file delete $build/${to}_groute.def $build/${to}_groute.guide $build/${to}_retry.txt \
+    $build/${to}_routed.def $build/${to}_routed.guide $build/${to}_touch.txt
 source [file dirname [info script]]/eco_timing.tcl
 
 set_thread_count $threads

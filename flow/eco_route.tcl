@@ -9,16 +9,27 @@ set reports $build/reports
 set to      $env(ECO_TO)
 set kit     $build/kit
 
-# Each attempt starts from the round's global-route checkpoint in DEF. The
-# router crashed at its end (dbITerm::setAccessPoint) with held nets on a
-# database read with read_db, and ran through on one read from DEF.
+# An attempt starts from the round's global-route checkpoint in DEF, or,
+# once a route has run through, from that route with the nets of its
+# corner markers unrouted (a touch-up). The router crashed at its end
+# (dbITerm::setAccessPoint) with held nets on a database read with read_db,
+# and ran through on one read from DEF.
+set attempt  [expr {[info exists env(ATTEMPT)] ? $env(ATTEMPT) : 1}]
+set attempts [expr {[info exists env(ATTEMPTS)] ? $env(ATTEMPTS) : 1}]
+if {[file exists $build/${to}_touch.txt]} {
+    set checkpoint ${to}_routed
+    set list_file  $build/${to}_touch.txt
+} else {
+    set checkpoint ${to}_groute
+    set list_file  $build/${to}_retry.txt
+}
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $kit/lef/asap7sc7p5t_28_*.lef]] {
     read_lef $lef
 }
 read_lef $kit/lef/$macro_cell.lef
-read_def $build/${to}_groute.def
-read_guides $build/${to}_groute.guide
+read_def $build/$checkpoint.def
+read_guides $build/$checkpoint.guide
 source [file dirname [info script]]/eco_timing.tcl
 set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -27,13 +38,14 @@ set file [open $reports/$to.txt a]
 
 # A pin without access point (DRT-1231) or a violation left after the last
 # iteration stops an attempt with exit code 3, and the pin or the nets of
-# the violation go into the retry list. The next attempt also routes the
-# pin's nets and its neighbours' nets, or the nets of the violation.
+# the violation go into the retry list (the touch-up list in a touch-up).
+# The next attempt also routes the pin's nets and its neighbours' nets, or
+# the nets of the violation.
 source [file dirname [info script]]/eco_nets.tcl
 set nets [dict create]
 set lines {}
-if {[file exists $build/${to}_retry.txt]} {
-    set stream [open $build/${to}_retry.txt]
+if {[file exists $list_file]} {
+    set stream [open $list_file]
     set lines [split [string trim [read $stream]] \n]
     close $stream
 }
@@ -52,11 +64,13 @@ foreach line $lines {
         }
         dict set nets $name $net
     } else {
-        error "unreadable line in ${to}_retry.txt: $line"
+        error "unreadable line in $list_file: $line"
     }
 }
 destroy_wires $nets
-if {[llength $lines]} {
+if {$checkpoint eq "${to}_routed"} {
+    puts $file [format "%-28s %10d" "nets touched up" [dict size $nets]]
+} elseif {[llength $lines]} {
     puts $file [format "%-28s %10d" "nets rerouted again" [dict size $nets]]
 }
 
@@ -69,7 +83,6 @@ set held_boxes [hold_routes $block]
 puts $file [format "%-28s %10d" "nets held" [llength $held]]
 puts $file [format "%-28s %10d" "special boxes held" $held_boxes]
 
-set attempt [expr {[info exists env(ATTEMPT)] ? $env(ATTEMPT) : 1}]
 set log $build/logs/${to}_drt_$attempt.log
 set drc $reports/${to}_drc.rpt
 set route [list detailed_route -output_drc $drc -droute_end_iter $eco_route_iterations -verbose 1]
@@ -79,7 +92,7 @@ if {[catch {tee -file $log $route} message]} {
         error "detailed route of the ECO: $message"
     }
     set found 0
-    set retry [open $build/${to}_retry.txt a]
+    set retry [open $list_file a]
     set stream [open $log]
     foreach line [split [read $stream] \n] {
         if {[regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> name term]} {
@@ -100,7 +113,7 @@ if {[catch {tee -file $log $route} message]} {
 # Violations that the held wires leave the router no way around
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
-    if {$attempt >= 3} {
+    if {$attempt >= $attempts} {
         error "detailed route of the ECO: $violations violations after attempt $attempt"
     }
     set found [dict create]
@@ -119,7 +132,7 @@ if {$violations > 0} {
     if {[dict size $found] == 0} {
         error "$violations violations left, but no signal net named in $drc"
     }
-    set retry [open $build/${to}_retry.txt a]
+    set retry [open $list_file a]
     foreach name [dict keys $found] {
         puts $retry "net $name"
     }
@@ -128,10 +141,34 @@ if {$violations > 0} {
     close $file
     exit 3
 }
-puts $file [format "%-28s %10d" "route attempts" $attempt]
-puts $file [format "%-28s %10d" "router violations" $violations]
 puts $file [format "%-28s %10d s" "detailed route" [expr {[clock seconds] - $route_start}]]
 release_routes
+
+# ----------------------------------------------------------------------------
+# Corner spacing
+# ----------------------------------------------------------------------------
+
+# Both nets of each corner marker lose their wires in the next attempt,
+# which starts from this route. Markers left after the last attempt stay in
+# the database for sign-off to report.
+set corner_start [clock seconds]
+lassign [corner_markers $block $reports/${to}_corner_$attempt.rpt] markers marker_nets
+puts $file [format "%-28s %10d" "corner markers" $markers]
+puts $file [format "%-28s %10d s" "corner check" [expr {[clock seconds] - $corner_start}]]
+if {$markers > 0 && $attempt < $attempts} {
+    write_def $build/${to}_routed.def
+    write_guides $build/${to}_routed.guide
+    set touch [open $build/${to}_touch.txt w]
+    foreach name [dict keys $marker_nets] {
+        puts $touch "net $name"
+    }
+    close $touch
+    puts $file "route attempt $attempt: $markers corner markers on [dict size $marker_nets] nets"
+    close $file
+    exit 3
+}
+puts $file [format "%-28s %10d" "route attempts" $attempt]
+puts $file [format "%-28s %10d" "router violations" $violations]
 
 # ----------------------------------------------------------------------------
 # Fill, checkpoint and extraction
