@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/d2d_tx.toml
 THREADS ?= 8
 
-.PHONY: all ci ci-slvt bench early xcheck signoff clean
+.PHONY: all ci ci-slvt bench early xcheck signoff verdict clean
 
 all: place
 
@@ -45,8 +45,11 @@ ci: bench xcheck early check-floorplan check-util ci-slvt
 FINAL := $(BUILD)/6_eco3
 
 # The project's checks run whatever the sign-off verdict, and the target
-# fails if either does.
+# fails if either does. verdict runs both on the build as it stands.
 signoff: full-flow
+	$(MAKE) verdict
+
+verdict:
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k checks xcheck UTIL_DB=$(FINAL).odb UTIL_STAGE=final SLVT_DB=$(FINAL).odb \

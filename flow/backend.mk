@@ -89,7 +89,8 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.md5
 # marker stops exits with 3, and after a corner marker the next attempt
 # starts from the routed result.
 ECO_ATTEMPTS := 5
-ECO_INPUTS := $(addprefix $(FLOW)/,eco.tcl eco_clock.tcl eco_hold.tcl eco_nets.tcl eco_ports.tcl eco_route.tcl eco_timing.tcl eco_vt.tcl) \
+ECO_INPUTS := $(addprefix $(FLOW)/,eco.tcl eco_clock.tcl eco_finish.tcl eco_hold.tcl eco_nets.tcl eco_ports.tcl eco_route.tcl \
+	eco_timing.tcl eco_vt.tcl) \
 	$(BACKEND_INPUTS)
 
 # $(1) log name, $(2) input stage, $(3) output stage, $(4) clock moves (1 or 0)
@@ -102,6 +103,11 @@ define eco_round
 		for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 			$(OFFSCREEN) ECO_TO=$(3) ATTEMPT=$$attempt ATTEMPTS=$(ECO_ATTEMPTS) $(OPENROAD) $(FLOW)/eco_route.tcl \
 				> $(BUILD)/logs/$(1)_route_$$attempt.log 2>&1; \
+			status=$$?; \
+			[ $$status -eq 3 ] && continue; \
+			[ $$status -eq 0 ] || break; \
+			$(OFFSCREEN) ECO_TO=$(3) ATTEMPT=$$attempt ATTEMPTS=$(ECO_ATTEMPTS) $(OPENROAD) $(FLOW)/eco_finish.tcl \
+				> $(BUILD)/logs/$(1)_finish_$$attempt.log 2>&1; \
 			status=$$?; \
 			[ $$status -eq 3 ] || break; \
 		done; \

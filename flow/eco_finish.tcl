@@ -1,0 +1,84 @@
+# ============================================================================
+# eco_finish.tcl : corner check, fill and views of an ECO round
+# ============================================================================
+
+source [file dirname [info script]]/settings.tcl
+
+set build    $env(BUILD)
+set reports  $build/reports
+set to       $env(ECO_TO)
+set attempt  [expr {[info exists env(ATTEMPT)] ? $env(ATTEMPT) : 1}]
+set attempts [expr {[info exists env(ATTEMPTS)] ? $env(ATTEMPTS) : 1}]
+
+read_db $build/${to}_routed.odb
+source [file dirname [info script]]/eco_timing.tcl
+set_thread_count $threads
+set block [ord::get_db_block]
+set file [open $reports/$to.txt a]
+
+# ----------------------------------------------------------------------------
+# Corner spacing
+# ----------------------------------------------------------------------------
+
+# Both nets of each corner marker lose their wires in the next attempt, a
+# touch-up from this route. Markers left after the last attempt stay in the
+# database for sign-off to report.
+source [file dirname [info script]]/eco_hold.tcl
+set start [clock seconds]
+lassign [corner_markers $block $reports/${to}_corner_$attempt.rpt] markers marker_nets
+puts $file [format "%-28s %10d" "corner markers" $markers]
+puts $file [format "%-28s %10d s" "corner check" [expr {[clock seconds] - $start}]]
+if {$markers > 0 && $attempt < $attempts} {
+    set touch [open $build/${to}_touch.txt w]
+    foreach name [dict keys $marker_nets] {
+        puts $touch "net $name"
+    }
+    close $touch
+    puts $file "route attempt $attempt: $markers corner markers on [dict size $marker_nets] nets"
+    close $file
+    exit 3
+}
+
+# ----------------------------------------------------------------------------
+# Fill, checkpoint and extraction
+# ----------------------------------------------------------------------------
+
+# DEF keeps no global connection rules, so the fillers get them here.
+filler_placement $filler_cells
+check_placement
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+write_db  $build/$to.odb
+write_def $build/$to.def
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/$to.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/$to.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/$to.spef
+}
+
+puts $file [format "%-28s %10.1f ps" "setup WNS at ss after" [sta::worst_slack -max -corner ss]]
+puts $file [format "%-28s %10.1f ps" "hold WNS at ff after" [sta::worst_slack -min -corner ff]]
+puts $file [format "%-28s %10d" "slew violations after" [sta::max_slew_violation_count]]
+puts $file [format "%-28s %10d" "capacitance violations after" [sta::max_capacitance_violation_count]]
+close $file
+
+# Layout picture with the power mesh and fill hidden, as at the final stage
+save_image -width 1600 \
+    -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} \
+    -display_option {{Instances/Physical/*} false} \
+    $reports/$to.png
