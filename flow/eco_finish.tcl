@@ -21,7 +21,10 @@ set file [open $reports/$to.txt a]
 # ----------------------------------------------------------------------------
 
 # Both nets of each corner marker lose their wires in the next attempt, a
-# touch-up from this route. Markers left after the last attempt stay in the
+# touch-up from this route, together with the nets of every earlier marker
+# of the round. With only the latest markers' nets, a net routed again next
+# to one that was held brought back a marker that an earlier touch-up had
+# cleared (run 41). Markers left after the last attempt stay in the
 # database for sign-off to report.
 source [file dirname [info script]]/eco_hold.tcl
 set start [clock seconds]
@@ -29,12 +32,20 @@ lassign [corner_markers $block $reports/${to}_corner_$attempt.rpt] markers marke
 puts $file [format "%-28s %10d" "corner markers" $markers]
 puts $file [format "%-28s %10d s" "corner check" [expr {[clock seconds] - $start}]]
 if {$markers > 0 && $attempt < $attempts} {
-    set touch [open $build/${to}_touch.txt w]
-    foreach name [dict keys $marker_nets] {
-        puts $touch "net $name"
+    set lines {}
+    if {[file exists $build/${to}_touch.txt]} {
+        set stream [open $build/${to}_touch.txt]
+        set lines [split [string trim [read $stream]] \n]
+        close $stream
     }
+    foreach name [dict keys $marker_nets] {
+        lappend lines "net $name"
+    }
+    set lines [lsort -unique $lines]
+    set touch [open $build/${to}_touch.txt w]
+    puts $touch [join $lines \n]
     close $touch
-    puts $file "route attempt $attempt: $markers corner markers on [dict size $marker_nets] nets"
+    puts $file "route attempt $attempt: $markers corner markers on [dict size $marker_nets] nets, [llength $lines] to touch up"
     close $file
     exit 3
 }
