@@ -525,7 +525,10 @@ It gives each leaf buffer whose loads are all port registers more than
 and slew. In each round the nets that keep their
 wires are held as special wires while the changed nets are routed, and
 the route starts from a DEF checkpoint, so that the router works on the
-changed nets alone.
+changed nets alone. The router checks no corner spacing against special
+wires, so its own check is run on the routed result in a session of its
+own, and the nets of every corner marker found in the round are routed
+again from that result with all other nets held, in up to five attempts.
 
 9. Floorplan
 ============

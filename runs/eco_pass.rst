@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===================================================
-d2d_tx ECO stage of the clean build (runs 19 to 36)
+d2d_tx ECO stage of the clean build (runs 19 to 43)
 ===================================================
 
 1. Port-register clock groups
@@ -582,21 +582,184 @@ removed.
    FAIL  clocks       16 of 17 items passed, 2341 s
            fail pending/port_skew/func/SS/clk: nothing fails under the pending row d2d_tx:clocks:port_skew/func/SS/clk: remove the row
 
-12. Not done
+12. Corner check and touch-ups
+==============================
+
+The router's own check (drt::check_drc) was run on run 35's database in a
+session of its own, in twelve tiles at 6 threads (446 s, 16.7 GB at
+most). It reported 105 corner-spacing markers. 58 of them straddle a line
+of the check's worker grid, seven GCells (3.99 um) apart from the origin,
+where a wire cut at the worker's edge shows corners that are not there.
+The other 47 are the 47 markers of sign-off's routing check in run 36,
+pair for pair. On run 24's database the first four tiles showed 42
+markers, all on worker lines (the check was stopped there). The stage
+therefore drops markers that touch a worker line (``corner_markers`` in
+``flow/eco_hold.tcl``).
+
+Run 38 routed the 77 nets of those 47 markers again on run 35's routed
+result, with every other net held, in a build folder of its own at 6
+threads (commit 1e4c26e). The router ended with no violation after 975 s,
+and the corner check, run in the same session after the held nets had
+been released, found no marker. The round's own report gave +7.5 ps of
+setup at SS and +4.8 ps of hold at FF.
+
+.. code-block:: text
+
+   nets touched up                      77
+   nets held                         64389
+   detailed route                      975 s
+   corner markers                        0
+   setup WNS at ss after               7.5 ps
+   hold WNS at ff after                4.8 ps
+
+Run 39 is the whole sign-off run on run 38's database at 6 threads, with
+``--record``. Every check passed except routing and DRC, which found 23
+and 9 corner-spacing markers, all under the pending rows, so the verdict
+was SIGNOFF OPEN.
+
+.. code-block:: text
+
+   OPEN  routing      5 of 7 items passed, 2380 s
+           fail rules/Corner_Spacing/M2: 9 in .../routing/violations.txt: _06983_ and net10702 at 13.025 65.169 um, ...
+           fail rules/Corner_Spacing/M3: 14 in .../routing/violations.txt: _02410_ and net2181 at 129.735 47.081 um, ...
+   OPEN  drc          3 of 5 items passed, 2426 s
+           fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 5 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   SIGNOFF OPEN d2d_tx (not signed off): 26 passed; open: routing, drc; ...
+
+The 23 markers are new ones. Each lies between a touched-up net and a
+held net, and the two looked at end on a patch that the router added to
+the touched-up net. net10702 has an M2 patch from x = 13.019 to 13.024 um
+on the track above the VIA12 landing of _06983_, which starts at
+13.027 um, 18 nm lower, so the corners are 18.2 nm apart against 20 nm.
+net10677 has two such patches at (13.65, 77.36). The check in the route's
+session had missed them because the router's data in that session still
+held the other nets as special wires, so the check moved into a session of
+its own that reads the routed database (``flow/eco_finish.tcl``, commit
+a079a57). Run 39's other figures are below.
+
+.. table:: Sign-off figures of run 39
+
+   ==============================  ==========================
+   Item                            Run 39
+   ==============================  ==========================
+   Setup, func, SS                 +7.5 ps
+   Hold, func, FF                  +4.8 ps
+   Hold, shift, SS                 +1.65 ps
+   Port skew, clk, SS              40.9 ps (limit 45.45 ps)
+   Static IR drop, VDD and VSS     2.47% and 2.50%
+   Corner-spacing markers          23 (routing), 9 (DRC)
+   ==============================  ==========================
+
+Run 40 routed the 32 nets of run 38's 23 markers again and kept every net
+with a shape within 0.5 um of their guides regular, so that the router
+would check corners against them. The kept nets carried 133 mm of wire,
+about a quarter of the block's, and the first iteration took 17 minutes
+and ended with 1,008 violations, against 262 for the 77 nets of run 38
+with all other nets held. It was stopped there, as run 33 had been.
+
+Run 41 ran the stage's own touch-up loop (``eco_route.tcl`` and then
+``eco_finish.tcl`` for each attempt, commit a079a57) on run 38's routed
+result at 6 threads, starting with the 32 nets of its 23 markers. The
+route took 869 s with no violation, and the corner check in its own
+session took 622 s and found 12 markers on 17 nets.
+
+.. code-block:: text
+
+   nets touched up                      32
+   detailed route                      869 s
+   router violations                     0
+   corner markers                       12
+   route attempt 2: 12 corner markers on 17 nets
+
+Five of the 12 pair net10677 with a net that had been held, and two of
+them (with _07064_ and _10012_) lie where run 36 had found markers that
+run 38, which had routed both nets, had cleared. With the other net held,
+the router laid net10677 as in run 35 again. The loop was stopped before
+its next attempt, and each touch-up now routes the nets of every marker
+that the round has found so far (commit d958acb).
+
+Run 42 went on from run 41's route with that change (commit d958acb), at
+6 threads. Its first touch-up routed 108 nets (those of every marker since
+run 35) and left 8 markers on 15 nets. The second routed 116 nets, and its
+finish was run as the round's last attempt (ATTEMPTS=4 instead of 5) to
+leave time for sign-off, so the 2 markers that it found stay in the
+database. The attempts are compared below.
+
+.. table:: Touch-ups on the third round (runs 38, 41 and 42)
+
+   ========================  ========  ========  ========  ========
+   Item                      Run 38    Run 41    Run 42    Run 42
+   ========================  ========  ========  ========  ========
+   Nets touched up           77        32        108       116
+   Detailed route            975 s     869 s     1,130 s   1,154 s
+   Corner markers after      23 [1]_   12        8         2
+   Corner check              --        622 s     578 s     614 s
+   ========================  ========  ========  ========  ========
+
+.. [1] sign-off's count in run 39; the check in the route's own session found none.
+
+The loop removes about half of the markers with each attempt and brings a
+few new ones, each between a touched-up net and a held one, at about
+30 minutes an attempt. The database of run 42 gave +7.5 ps of setup at SS
+and +4.9 ps of hold at FF in the stage's own report, with no slew or
+capacitance violation. Its two markers are below.
+
+.. code-block:: text
+
+   net:net15624 net:rd_data\[357\] bbox = (146.8620, 45.0590) - (146.8800, 45.0620) on Layer M3
+   net:net2181 net:net8503 bbox = (148.8420, 49.2290) - (148.8600, 49.2290) on Layer M3
+
+Run 43 is the whole sign-off run on run 42's database at 6 threads, with
+``--record``. It passed 26 checks and left routing and DRC open on the two
+markers, one of which lies in the DRC deck's windows.
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 2825 s
+           fail rules/Corner_Spacing/M3: 2 in .../routing/violations.txt: net15624 and rd_data[357] at 146.871 45.060 um, net2181 and net8503 at 148.851 49.229 um
+   OPEN  drc          3 of 4 items passed, 2985 s
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (148.85, 49.23) in d2d_tx; stock blocks have none
+   SIGNOFF OPEN d2d_tx (not signed off): 26 passed; open: routing, drc; ...
+
+.. table:: Sign-off figures of runs 39 and 43
+
+   ==============================  ==================  ==================
+   Item                            Run 39              Run 43
+   ==============================  ==================  ==================
+   Setup, func, SS                 +7.5 ps             +7.5 ps
+   Hold, func, FF                  +4.8 ps             +4.9 ps
+   Hold, shift, SS                 +1.65 ps            +1.21 ps
+   Port skew, clk, SS              40.9 ps             40.9 ps
+   Static IR drop, VSS             2.50%               2.50%
+   Corner markers, routing         23                  2
+   Corner markers, DRC windows     9                   1
+   Verdict                         SIGNOFF OPEN        SIGNOFF OPEN
+   ==============================  ==================  ==================
+
+The hand-off views (``make handoff``'s files) were written from run 42's
+database with the views stage's own commands, one session for each timing
+corner, in run 42's build folder and not through make. The slow model's
+clock-to-output for link_data[0] is 685 ps and the fast model's 405 ps at
+the smallest load. The layout picture of run 42's database is
+``runs/touchup_layout.png``.
+
+.. image:: touchup_layout.png
+   :width: 420
+   :alt: Routed d2d_tx after the touch-ups of run 42
+
+
+13. Not done
 ============
 
-No database of the third round has passed sign-off, and run 35's has
-been checked only for clocks, routing and DRC. Run 29's database
-(held routes without a margin) passes hold, setup and slew, and fails on
-corner spacing and by 0.1 ps on port skew (run 30), and the route with a
-margin (run 33) was as slow as the full-die routes and met DRT-1231 in
-both its attempts. A router check of the whole die (drt::check_drc) on
-run 29's database, tried as a way to find the corner-spacing pairs after
-a held route, was killed by the OOM killer at 42 GB. Other ways to keep the corner spacing were not tried, among them a
-second held route of the nets that the router's own check pairs in
-corner-spacing markers. The hand-off views were written from run 24's
-database with the views stage's own commands in the clean build, not
-through make. ``make signoff`` has not run through from a clean checkout
-with the three ECO rounds. The full route takes about 2.9 h at 8 threads
-(run 16), and the held ECO routes 25 to 50 minutes a round without the
-margin.
+No database has passed sign-off. The best, run 42's, fails only on two
+corner-spacing markers, and the touch-up loop clears about half of the
+markers an attempt at about 30 minutes each, so a round with hundreds of
+rerouted nets would need several attempts. The first and second rounds
+have not run with the corner check. ``make signoff`` from a clean checkout
+was started again for commit c620358, before the corner check existed
+(run 37), and its state when the work was landed is given in
+``runs/runs.rst``. Runs 38, 41 and 42 ran the stage's scripts by hand in
+build folders of their own, from run 35's routed result with its fill
+taken out, not through make, and run 42's last attempt was cut from five
+to four.

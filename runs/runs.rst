@@ -55,6 +55,12 @@ estimate. Area is the Liberty area of cells, taps and macros.
    33   SLVT leaf buffers  eb358bf  stopped      --      --      --       --        --     --          eco_pass.rst
    35   held round 3       026d4ff  ECO          +7.4    --      +4.6     --        0      --          eco_pass.rst
    36   clocks and DRC     026d4ff  sign-off     --      --      --       --        14     --          eco_pass.rst
+   38   touch-up           1e4c26e  ECO          +7.5    --      +4.8     --        0      --          eco_pass.rst
+   39   touch-up sign-off  1e4c26e  sign-off     +7.5    0       +1.7     --        9      21,214      eco_pass.rst
+   40   touch-up, margin   a079a57  stopped      --      --      --       --        --     --          eco_pass.rst
+   41   touch-up loop      a079a57  stopped      --      --      --       --        --     --          eco_pass.rst
+   42   touch-ups, union   d958acb  ECO          +7.5    --      +4.9     --        0      --          eco_pass.rst
+   43   touch-up sign-off  d958acb  sign-off     +7.5    0       +1.2     --        1      21,214      eco_pass.rst
    ===  =================  =======  ===========  ======  ======  =======  ========  =====  ==========  ==========================
 
 Run 1 counted 41,894 cells at synthesis with SLOTS at 128, the top of the
@@ -99,7 +105,16 @@ stopped by hand. Runs 32 and 33 are the third round with a route margin,
 run 33 also with SLVT leaf buffers. Run 32 ran out of memory beside run
 33, and run 33 met DRT-1231 in both its route attempts. Run 35 is the
 third round with held routes and SLVT leaf buffers, and run 36 sign-off's
-clocks, routing and DRC checks alone on its database.
+clocks, routing and DRC checks alone on its database. Run 38 routed the
+nets of run 35's corner markers again on its routed result, and run 39 is
+the whole sign-off run on run 38's database, whose hold figure is the
+worst over both modes and all corners. Run 40 tried the same with regular
+nets around the touched-up ones and was stopped. Run 41 ran the stage's
+touch-up loop on run 38's route and was stopped after its first attempt,
+and run 42 went on from there with every marker of the round touched up.
+Run 43 is the whole sign-off run on run 42's database. Run 37, ``make
+signoff`` from a clean checkout of commit c620358, was still running when
+the work was landed (section 3).
 
 2. RTL freeze
 =============
@@ -128,3 +143,36 @@ outline report as before.
    Core area                 40,967.8 um2
    Utilization at floorplan  46.0%
    ========================  ========================
+
+3. Rebuild from a clean checkout
+================================
+
+Run 37 is ``make signoff THREADS=8`` in a fresh clone of commit c620358
+with an empty build folder, started at the beginning of the work recorded
+here. That commit's ECO stage routes without the corner check, and its
+rounds make up to three route attempts. The stage times up to the first
+ECO round are listed below.
+
+.. table:: Stage times of run 37
+
+   ======================  ==========  ======================================
+   Stage                   Time        Result
+   ======================  ==========  ======================================
+   Kit copy                5 s         --
+   Synthesis               90 s        --
+   Floorplan and grid      107 s       --
+   Global placement        253 s       --
+   Placement               108 s       --
+   Scan stitching          79 s        16 chains
+   Clock tree              335 s       --
+   Global route            343 s       --
+   Detailed route          8,736 s     0 violations
+   Finish and GDS          323 s       -5.7 ps at SS, +2.3 ps at FF
+   ======================  ==========  ======================================
+
+The final database gave the same setup and hold as run 16's (-5.7 ps of
+setup with -11.9 ps TNS at SS, +2.3 ps of hold at FF). The first ECO
+round rerouted 3,897 nets with 60,381 held. Its first route attempt left
+13 violations on 7 nets and its second 1 on 1 net, and its third attempt
+was still routing when the work was landed, so the run has not reached
+``signoff run`` and the project's own checks.
