@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===================================================
-d2d_tx ECO stage of the clean build (runs 19 to 43)
+d2d_tx ECO stage of the clean build (runs 19 to 45)
 ===================================================
 
 1. Port-register clock groups
@@ -722,44 +722,82 @@ markers, one of which lies in the DRC deck's windows.
            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (148.85, 49.23) in d2d_tx; stock blocks have none
    SIGNOFF OPEN d2d_tx (not signed off): 26 passed; open: routing, drc; ...
 
-.. table:: Sign-off figures of runs 39 and 43
-
-   ==============================  ==================  ==================
-   Item                            Run 39              Run 43
-   ==============================  ==================  ==================
-   Setup, func, SS                 +7.5 ps             +7.5 ps
-   Hold, func, FF                  +4.8 ps             +4.9 ps
-   Hold, shift, SS                 +1.65 ps            +1.21 ps
-   Port skew, clk, SS              40.9 ps             40.9 ps
-   Static IR drop, VSS             2.50%               2.50%
-   Corner markers, routing         23                  2
-   Corner markers, DRC windows     9                   1
-   Verdict                         SIGNOFF OPEN        SIGNOFF OPEN
-   ==============================  ==================  ==================
-
 The hand-off views (``make handoff``'s files) were written from run 42's
-database with the views stage's own commands, one session for each timing
-corner, in run 42's build folder and not through make. The slow model's
+database with the views stage's own commands. The slow model's
 clock-to-output for link_data[0] is 685 ps and the fast model's 405 ps at
-the smallest load. The layout picture of run 42's database is
-``runs/touchup_layout.png``.
+the smallest load.
+
+
+Run 44 made one more touch-up on run 42's route, of the 118 nets of
+every marker of the round (run 43's four added), as the round's fifth and
+last attempt, at 8 threads in a build folder of its own. The route took
+679 s with no violation, and the corner check found no marker.
+
+.. code-block:: text
+
+   nets touched up                     118
+   detailed route                      679 s
+   router violations                     0
+   corner markers                        0
+   setup WNS at ss after               7.5 ps
+   hold WNS at ff after                4.9 ps
+   slew violations after                 0
+
+The two corner-spacing rows were then taken out of ``signoff/pending``,
+and run 45 is the whole sign-off run on run 44's database at 8 threads,
+with ``--record``. Every check passed.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1381 s
+   PASS  routing      6 of 6 items passed, 1555 s
+   PASS  clocks       16 of 16 items passed, 2476 s
+   SIGNOFF PASS d2d_tx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: Sign-off figures of runs 39, 43 and 45
+
+   ==============================  ==============  ==============  ==============
+   Item                            Run 39          Run 43          Run 45
+   ==============================  ==============  ==============  ==============
+   Setup, func, SS                 +7.5 ps         +7.5 ps         +7.5 ps
+   Hold, func, FF                  +4.8 ps         +4.9 ps         +4.9 ps
+   Hold, shift, SS                 +1.65 ps        +1.21 ps        +1.65 ps
+   Port skew, clk, SS              40.9 ps         40.9 ps         40.9 ps
+   Static IR drop, VSS             2.50%           2.50%           2.50%
+   Corner markers, routing         23              2               0
+   Corner markers, DRC windows     9               1               0
+   Verdict                         SIGNOFF OPEN    SIGNOFF OPEN    SIGNOFF PASS
+   ==============================  ==============  ==============  ==============
+
+Run 45's database is the one that the project hands over. Its layout
+picture is ``runs/touchup_layout.png``.
 
 .. image:: touchup_layout.png
    :width: 420
-   :alt: Routed d2d_tx after the touch-ups of run 42
+   :alt: Routed d2d_tx after the last touch-up (run 44)
 
+The project's own checks on run 44's database (``make -k checks xcheck``
+with the database, netlist and parasitics of run 44 and the scan chains of
+run 16) passed utilization (51.3% of the core), SLVT share (4.3%), scan
+shift through all 16 chains and the four-state check, and failed the
+port-register spread as before (72.7 ps at SS and 52.1 ps at FF against
+30 ps, 383.7 ps of insertion at SS against 300 ps), which stays in
+``signoff/pending``. The hand-off views were written again from run 44's
+database with the views stage's own commands, one session for each timing
+corner, in its build folder and not through make.
 
 13. Not done
 ============
 
-No database has passed sign-off. The best, run 42's, fails only on two
-corner-spacing markers, and the touch-up loop clears about half of the
-markers an attempt at about 30 minutes each, so a round with hundreds of
-rerouted nets would need several attempts. The first and second rounds
-have not run with the corner check. ``make signoff`` from a clean checkout
-was started again for commit c620358, before the corner check existed
-(run 37), and its state when the work was landed is given in
-``runs/runs.rst``. Runs 38, 41 and 42 ran the stage's scripts by hand in
-build folders of their own, from run 35's routed result with its fill
-taken out, not through make, and run 42's last attempt was cut from five
-to four.
+Run 44's database passes sign-off (run 45), but it was not made by
+``make signoff``. Runs 38, 41, 42 and 44 ran the stage's scripts by hand
+in build folders of their own, from run 35's routed result with its fill
+taken out, and their attempts add up to six (run 42's fourth attempt was
+run as a last one, and run 44 as a fifth). The touch-up loop clears about
+half of the markers an attempt at about 30 minutes each, and the first and
+second rounds, which reroute thousands of nets, have not run with the
+corner check, so ``make eco`` may end a round with markers left after
+five attempts. ``make signoff`` from a clean checkout was started again
+for commit c620358, before the corner check existed (run 37), and stopped
+in its first ECO round on a violation left after three route attempts
+(``runs/runs.rst``, section 3).

@@ -55,12 +55,15 @@ estimate. Area is the Liberty area of cells, taps and macros.
    33   SLVT leaf buffers  eb358bf  stopped      --      --      --       --        --     --          eco_pass.rst
    35   held round 3       026d4ff  ECO          +7.4    --      +4.6     --        0      --          eco_pass.rst
    36   clocks and DRC     026d4ff  sign-off     --      --      --       --        14     --          eco_pass.rst
+   37   clean rebuild      c620358  ECO, failed  -5.7    -11.9   +2.3     0         0      --          runs.rst
    38   touch-up           1e4c26e  ECO          +7.5    --      +4.8     --        0      --          eco_pass.rst
    39   touch-up sign-off  1e4c26e  sign-off     +7.5    0       +1.7     --        9      21,214      eco_pass.rst
    40   touch-up, margin   a079a57  stopped      --      --      --       --        --     --          eco_pass.rst
    41   touch-up loop      a079a57  stopped      --      --      --       --        --     --          eco_pass.rst
    42   touch-ups, union   d958acb  ECO          +7.5    --      +4.9     --        0      --          eco_pass.rst
    43   touch-up sign-off  d958acb  sign-off     +7.5    0       +1.2     --        1      21,214      eco_pass.rst
+   44   last touch-up      d958acb  ECO          +7.5    --      +4.9     --        0      --          eco_pass.rst
+   45   signed off         d958acb  sign-off     +7.5    0       +1.65    --        0      21,214      eco_pass.rst
    ===  =================  =======  ===========  ======  ======  =======  ========  =====  ==========  ==========================
 
 Run 1 counted 41,894 cells at synthesis with SLOTS at 128, the top of the
@@ -112,9 +115,11 @@ worst over both modes and all corners. Run 40 tried the same with regular
 nets around the touched-up ones and was stopped. Run 41 ran the stage's
 touch-up loop on run 38's route and was stopped after its first attempt,
 and run 42 went on from there with every marker of the round touched up.
-Run 43 is the whole sign-off run on run 42's database. Run 37, ``make
-signoff`` from a clean checkout of commit c620358, was still running when
-the work was landed (section 3).
+Run 43 is the whole sign-off run on run 42's database. Run 44 is one
+more touch-up of run 42's route, and run 45 the whole sign-off run on its
+database, which gave SIGNOFF PASS. Run 37, ``make
+signoff`` from a clean checkout of commit c620358, stopped in its first
+ECO round (section 3).
 
 2. RTL freeze
 =============
@@ -173,6 +178,15 @@ ECO round are listed below.
 The final database gave the same setup and hold as run 16's (-5.7 ps of
 setup with -11.9 ps TNS at SS, +2.3 ps of hold at FF). The first ECO
 round rerouted 3,897 nets with 60,381 held. Its first route attempt left
-13 violations on 7 nets and its second 1 on 1 net, and its third attempt
-was still routing when the work was landed, so the run has not reached
-``signoff run`` and the project's own checks.
+13 violations on 7 nets, its second 1 on 1 net, and its third the same
+one, a short between net25912 and VSS on M3 at (148.31, 49.12) um, so the
+round stopped and ``make signoff`` ended with exit code 2 after 19,166 s,
+before ``signoff run`` and the project's own checks.
+
+.. code-block:: text
+
+   Error: eco_route.tcl, 130 detailed route of the ECO: 1 violations after attempt 3
+   make signoff exit 2 after 19166 s
+
+The stage of the current commit makes up to five attempts a round and
+stops the same way on a violation left after the last one.

@@ -9,11 +9,11 @@ d2d_tx,core_area_um2,40967.8
 d2d_tx,die_area_um2,42742.8
 d2d_tx,excepted_endpoints,460
 d2d_tx,exceptions,18
-d2d_tx,hold_slack_ns,0.001211
+d2d_tx,hold_slack_ns,0.00165
 d2d_tx,max_delays_ns,0.909
 d2d_tx,period_ns,0.909
 d2d_tx,power_mw,103.842
-d2d_tx,setup_slack_ns,0.007515
+d2d_tx,setup_slack_ns,0.007508
 d2d_tx,synth_cells,41716
 d2d_tx,timed_endpoints,55426
-d2d_tx,wire_length_um,562612
+d2d_tx,wire_length_um,562607
