@@ -84,29 +84,34 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.md5
 # The first two also move clock inputs, and the third gives the latest port
 # registers SLVT leaf buffers and repairs timing and slew. With nothing to
 # fix, a round copies its input database and views. The edits end at a
-# global-route checkpoint in DEF, and up to five route attempts follow. An
-# attempt that a pin without access point, a leftover violation or a corner
-# marker stops exits with 3, and after a corner marker the next attempt
-# starts from the routed result.
-ECO_ATTEMPTS := 5
+# global-route checkpoint in DEF, and up to five route attempts follow, or
+# eight in the last round. An attempt that a pin without access point, a
+# leftover violation or a corner marker stops exits with 3, and after a
+# violation or a corner marker the next attempt routes their nets again
+# from the routed result. Corner spacing is checked over the whole die in
+# the last round only, which also finds the markers of the rounds before;
+# each check takes 7 to 10 min and each touch-up about 14 min (run 44).
+ECO_ATTEMPTS      := 5
+ECO_LAST_ATTEMPTS := 8
 ECO_INPUTS := $(addprefix $(FLOW)/,eco.tcl eco_clock.tcl eco_finish.tcl eco_hold.tcl eco_nets.tcl eco_ports.tcl eco_route.tcl \
 	eco_timing.tcl eco_vt.tcl) \
 	$(BACKEND_INPUTS)
 
-# $(1) log name, $(2) input stage, $(3) output stage, $(4) clock moves (1 or 0)
+# $(1) log name, $(2) input stage, $(3) output stage, $(4) clock moves (1 or 0),
+# $(5) attempts, $(6) corner check (1 or 0)
 define eco_round
 	@mkdir -p $(BUILD)/logs
 	@start=$$(date +%s); \
 	$(OFFSCREEN) ECO_FROM=$(2) ECO_TO=$(3) ECO_CLOCK=$(4) $(OPENROAD) $(FLOW)/eco.tcl > $(BUILD)/logs/$(1).log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && [ -f $(BUILD)/$(3)_groute.def ]; then \
-		for attempt in $$(seq $(ECO_ATTEMPTS)); do \
-			$(OFFSCREEN) ECO_TO=$(3) ATTEMPT=$$attempt ATTEMPTS=$(ECO_ATTEMPTS) $(OPENROAD) $(FLOW)/eco_route.tcl \
+		for attempt in $$(seq $(5)); do \
+			$(OFFSCREEN) ECO_TO=$(3) ATTEMPT=$$attempt ATTEMPTS=$(5) $(OPENROAD) $(FLOW)/eco_route.tcl \
 				> $(BUILD)/logs/$(1)_route_$$attempt.log 2>&1; \
 			status=$$?; \
 			[ $$status -eq 3 ] && continue; \
 			[ $$status -eq 0 ] || break; \
-			$(OFFSCREEN) ECO_TO=$(3) ATTEMPT=$$attempt ATTEMPTS=$(ECO_ATTEMPTS) $(OPENROAD) $(FLOW)/eco_finish.tcl \
+			$(OFFSCREEN) ECO_TO=$(3) ATTEMPT=$$attempt ATTEMPTS=$(5) ECO_CORNERS=$(6) $(OPENROAD) $(FLOW)/eco_finish.tcl \
 				> $(BUILD)/logs/$(1)_finish_$$attempt.log 2>&1; \
 			status=$$?; \
 			[ $$status -eq 3 ] || break; \
@@ -122,7 +127,7 @@ $(STAMPS)/eco.md5: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_INPUTS) FORC
 	$(stamp)
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.md5
-	$(call eco_round,6_3_eco,6_final,6_eco,1)
+	$(call eco_round,6_3_eco,6_final,6_eco,1,$(ECO_ATTEMPTS),0)
 
 $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.spef: $(BUILD)/6_eco.odb ;
 
@@ -130,7 +135,7 @@ $(STAMPS)/eco2.md5: $(BUILD)/6_eco.odb $(BUILD)/6_eco.spef $(ECO_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD)/6_eco2.odb: $(STAMPS)/eco2.md5
-	$(call eco_round,6_4_eco2,6_eco,6_eco2,1)
+	$(call eco_round,6_4_eco2,6_eco,6_eco2,1,$(ECO_ATTEMPTS),0)
 
 $(BUILD)/6_eco2.def $(BUILD)/6_eco2.v $(BUILD)/6_eco2.spef: $(BUILD)/6_eco2.odb ;
 
@@ -138,7 +143,7 @@ $(STAMPS)/eco3.md5: $(BUILD)/6_eco2.odb $(BUILD)/6_eco2.spef $(ECO_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD)/6_eco3.odb: $(STAMPS)/eco3.md5
-	$(call eco_round,6_5_eco3,6_eco2,6_eco3,0)
+	$(call eco_round,6_5_eco3,6_eco2,6_eco3,0,$(ECO_LAST_ATTEMPTS),1)
 
 $(BUILD)/6_eco3.def $(BUILD)/6_eco3.v $(BUILD)/6_eco3.spef: $(BUILD)/6_eco3.odb ;
 

@@ -26,28 +26,34 @@ set file [open $reports/$to.txt a]
 # to one that was held brought back a marker that an earlier touch-up had
 # cleared (run 41). Markers left after the last attempt stay in the
 # database for sign-off to report.
-source [file dirname [info script]]/eco_hold.tcl
-set start [clock seconds]
-lassign [corner_markers $block $reports/${to}_corner_$attempt.rpt] markers marker_nets
-puts $file [format "%-28s %10d" "corner markers" $markers]
-puts $file [format "%-28s %10d s" "corner check" [expr {[clock seconds] - $start}]]
-if {$markers > 0 && $attempt < $attempts} {
-    set lines {}
-    if {[file exists $build/${to}_touch.txt]} {
-        set stream [open $build/${to}_touch.txt]
-        set lines [split [string trim [read $stream]] \n]
-        close $stream
+# The check covers the whole die, so it runs in the last round only
+# (ECO_CORNERS=1), where it also finds the markers of the rounds before.
+if {[info exists env(ECO_CORNERS)] && $env(ECO_CORNERS)} {
+    source [file dirname [info script]]/eco_hold.tcl
+    set start [clock seconds]
+    lassign [corner_markers $block $reports/${to}_corner_$attempt.rpt] markers marker_nets
+    puts $file [format "%-28s %10d" "corner markers" $markers]
+    puts $file [format "%-28s %10d s" "corner check" [expr {[clock seconds] - $start}]]
+    if {$markers > 0 && $attempt < $attempts} {
+        set lines {}
+        if {[file exists $build/${to}_touch.txt]} {
+            set stream [open $build/${to}_touch.txt]
+            set lines [split [string trim [read $stream]] \n]
+            close $stream
+        }
+        foreach name [dict keys $marker_nets] {
+            lappend lines "net $name"
+        }
+        set lines [lsort -unique $lines]
+        set touch [open $build/${to}_touch.txt w]
+        puts $touch [join $lines \n]
+        close $touch
+        puts $file "route attempt $attempt: $markers corner markers on [dict size $marker_nets] nets, [llength $lines] to touch up"
+        close $file
+        exit 3
     }
-    foreach name [dict keys $marker_nets] {
-        lappend lines "net $name"
-    }
-    set lines [lsort -unique $lines]
-    set touch [open $build/${to}_touch.txt w]
-    puts $touch [join $lines \n]
-    close $touch
-    puts $file "route attempt $attempt: $markers corner markers on [dict size $marker_nets] nets, [llength $lines] to touch up"
-    close $file
-    exit 3
+} else {
+    puts $file [format "%-28s %10s" "corner check" "last round"]
 }
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,7 @@ set kit     $build/kit
 
 # An attempt starts from the round's global-route checkpoint in DEF, or,
 # once a route has run through, from that route with the nets of its
-# corner markers unrouted (a touch-up). The router crashed at its end
+# violations or corner markers unrouted (a touch-up). The router crashed at its end
 # (dbITerm::setAccessPoint) with held nets on a database read with read_db,
 # and ran through on one read from DEF.
 set attempt  [expr {[info exists env(ATTEMPT)] ? $env(ATTEMPT) : 1}]
@@ -36,11 +36,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set file [open $reports/$to.txt a]
 
-# A pin without access point (DRT-1231) or a violation left after the last
-# iteration stops an attempt with exit code 3, and the pin or the nets of
-# the violation go into the retry list (the touch-up list in a touch-up).
-# The next attempt also routes the pin's nets and its neighbours' nets, or
-# the nets of the violation.
+# A pin without access point (DRT-1231) stops an attempt with exit code 3,
+# and the pin goes into the retry list (the touch-up list in a touch-up).
+# The next attempt also routes the pin's nets and its neighbours' nets.
+# A violation left after the last iteration is handled after the route.
 source [file dirname [info script]]/eco_nets.tcl
 set nets [dict create]
 set lines {}
@@ -110,12 +109,15 @@ if {[catch {tee -file $log $route} message]} {
     exit 3
 }
 
-# Violations that the held wires leave the router no way around
+# Violations that the held wires leave the router no way around. Before the
+# last attempt their nets go into the touch-up list and the next attempt
+# routes only them again from this route: in run 37 two more attempts from
+# the global-route checkpoint rerouted all 3,897 nets of the first round
+# for 38 min each and left the same short. After the last attempt the
+# route is kept with its violations, so that sign-off reports them.
 set violations [drt::detailed_route_num_drvs]
+set status 0
 if {$violations > 0} {
-    if {$attempt >= $attempts} {
-        error "detailed route of the ECO: $violations violations after attempt $attempt"
-    }
     set found [dict create]
     set stream [open $drc]
     foreach line [split [read $stream] \n] {
@@ -132,18 +134,32 @@ if {$violations > 0} {
     if {[dict size $found] == 0} {
         error "$violations violations left, but no signal net named in $drc"
     }
-    set retry [open $list_file a]
-    foreach name [dict keys $found] {
-        puts $retry "net $name"
+    if {$attempt < $attempts} {
+        set lines {}
+        if {[file exists $build/${to}_touch.txt]} {
+            set stream [open $build/${to}_touch.txt]
+            set lines [split [string trim [read $stream]] \n]
+            close $stream
+        }
+        foreach name [dict keys $found] {
+            lappend lines "net $name"
+        }
+        set lines [lsort -unique $lines]
+        set touch [open $build/${to}_touch.txt w]
+        puts $touch [join $lines \n]
+        close $touch
+        puts $file "route attempt $attempt: $violations violations on [dict size $found] nets, touched up next"
+        set status 3
+    } else {
+        puts $file "route attempt $attempt: $violations violations on [dict size $found] nets left for sign-off"
+        puts "Warning: $violations router violations left after the last attempt, see $drc"
     }
-    close $retry
-    puts $file "route attempt $attempt: $violations violations on [dict size $found] nets"
-    close $file
-    exit 3
 }
-puts $file [format "%-28s %10d s" "detailed route" [expr {[clock seconds] - $route_start}]]
-puts $file [format "%-28s %10d" "route attempts" $attempt]
-puts $file [format "%-28s %10d" "router violations" $violations]
+if {$status == 0} {
+    puts $file [format "%-28s %10d s" "detailed route" [expr {[clock seconds] - $route_start}]]
+    puts $file [format "%-28s %10d" "route attempts" $attempt]
+    puts $file [format "%-28s %10d" "router violations" $violations]
+}
 close $file
 release_routes
 
@@ -154,3 +170,4 @@ release_routes
 write_db     $build/${to}_routed.odb
 write_def    $build/${to}_routed.def
 write_guides $build/${to}_routed.guide
+exit $status
