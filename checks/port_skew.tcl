@@ -94,6 +94,40 @@ foreach corner $corners {
         lappend misses "insertion [format %.1f $mean] ps at $corner over $insertion_limit_ps"
     }
 }
+# Arrivals by register group (the name up to its last dot: one lane of one
+# entry behind its clock gate), earliest first, so that a spread between
+# groups shows apart from one inside a group. Written, not judged.
+foreach corner $corners {
+    set groups {}
+    set stream [open $work/arrivals_$corner.txt]
+    gets $stream
+    while {[gets $stream line] >= 0} {
+        lassign $line clock side arrival register
+        if {$clock ne "clk"} {
+            continue
+        }
+        set group [expr {[string first . $register] >= 0 ? [string range $register 0 [expr {[string last . $register] - 1}]] : $register}]
+        dict lappend groups $group $arrival
+    }
+    close $stream
+    set rows {}
+    dict for {group values} $groups {
+        set sum 0.0
+        foreach value $values {
+            set sum [expr {$sum + $value}]
+        }
+        lappend rows [list $group [llength $values] [expr {$sum / [llength $values]}] \
+                          [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    set table [open $work/groups_$corner.txt w]
+    puts $table [format "%-40s %9s %9s %9s %9s" group registers "mean ps" "min ps" "max ps"]
+    foreach row [lsort -real -index 2 $rows] {
+        puts $table [format "%-40s %9d %9.1f %9.1f %9.1f" {*}$row]
+    }
+    close $table
+    puts "groups at $corner: [llength $rows], table in $work/groups_$corner.txt"
+}
+
 set figure [format %.1fps/%.1fps $worst_spread $worst_mean]
 
 set direct [dict get $results ss clk sinks]
