@@ -13,7 +13,8 @@ set from $env(ECO_FROM)
 set to   $env(ECO_TO)
 read_db $build/$from.odb
 file delete $build/${to}_groute.def $build/${to}_groute.guide $build/${to}_retry.txt \
-    $build/${to}_routed.odb $build/${to}_routed.def $build/${to}_routed.guide $build/${to}_touch.txt
+    $build/${to}_routed.odb $build/${to}_routed.def $build/${to}_routed.guide $build/${to}_touch.txt \
+    $build/${to}_fix.txt
 source [file dirname [info script]]/eco_timing.tcl
 
 set_thread_count $threads
@@ -112,14 +113,17 @@ foreach inst [$block getInsts] {
     lappend touched $inst
 }
 
-# The router stopped with DRT-1231 (a pin without access point) on kept
-# nets of cells near the changed ones, so the nets of every cell within
-# 1 um of a changed one are routed again as well.
+# The nets of cells within 1 um of a changed one keep their wires. Rerouted
+# too, they were meant to avoid DRT-1231 (a pin without access point) on
+# kept nets, which a route attempt now handles by routing the pin's and its
+# neighbours' nets again, and they took the first round of run 46 from
+# about 500 nets to 3,897. The corner markers grow with the rerouted nets:
+# run 46 found 394 after its three rounds, and run 47, its first round
+# without them, found 85 after 498 nets and no DRT-1231.
 source [file dirname [info script]]/eco_nets.tcl
 
 foreach inst $touched {
     add_nets $inst
-    add_neighbours $inst
 }
 
 destroy_wires $nets

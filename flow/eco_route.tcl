@@ -11,12 +11,16 @@ set kit     $build/kit
 
 # An attempt starts from the round's global-route checkpoint in DEF, or,
 # once a route has run through, from that route with the nets of its
-# violations or corner markers unrouted (a touch-up). The router crashed at its end
-# (dbITerm::setAccessPoint) with held nets on a database read with read_db,
-# and ran through on one read from DEF.
+# violations (the fix list) or of the round's corner markers (the touch-up
+# list) unrouted. The router crashed at its end (dbITerm::setAccessPoint)
+# with held nets on a database read with read_db, and ran through on one
+# read from DEF.
 set attempt  [expr {[info exists env(ATTEMPT)] ? $env(ATTEMPT) : 1}]
 set attempts [expr {[info exists env(ATTEMPTS)] ? $env(ATTEMPTS) : 1}]
-if {[file exists $build/${to}_touch.txt]} {
+if {[file exists $build/${to}_fix.txt]} {
+    set checkpoint ${to}_routed
+    set list_file  $build/${to}_fix.txt
+} elseif {[file exists $build/${to}_touch.txt]} {
     set checkpoint ${to}_routed
     set list_file  $build/${to}_touch.txt
 } else {
@@ -67,7 +71,9 @@ foreach line $lines {
     }
 }
 destroy_wires $nets
-if {$checkpoint eq "${to}_routed"} {
+if {$list_file eq "$build/${to}_fix.txt"} {
+    puts $file [format "%-28s %10d" "nets fixed" [dict size $nets]]
+} elseif {$checkpoint eq "${to}_routed"} {
     puts $file [format "%-28s %10d" "nets touched up" [dict size $nets]]
 } elseif {[llength $lines]} {
     puts $file [format "%-28s %10d" "nets rerouted again" [dict size $nets]]
@@ -110,11 +116,14 @@ if {[catch {tee -file $log $route} message]} {
 }
 
 # Violations that the held wires leave the router no way around. Before the
-# last attempt their nets go into the touch-up list and the next attempt
-# routes only them again from this route: in run 37 two more attempts from
-# the global-route checkpoint rerouted all 3,897 nets of the first round
-# for 38 min each and left the same short. After the last attempt the
-# route is kept with its violations, so that sign-off reports them.
+# last attempt their nets go into the fix list and the next attempt routes
+# only them again from this route: in run 37 two more attempts from the
+# global-route checkpoint rerouted all 3,897 nets of the first round for
+# 38 min each and left the same short. The fix list is apart from the
+# touch-up list, which gathers every corner marker's nets of the round: in
+# run 46 five violations after a touch-up of 623 nets put all 626 into the
+# next attempt. A clean route clears the fix list. After the last attempt
+# the route is kept with its violations, so that sign-off reports them.
 set violations [drt::detailed_route_num_drvs]
 set status 0
 if {$violations > 0} {
@@ -136,8 +145,8 @@ if {$violations > 0} {
     }
     if {$attempt < $attempts} {
         set lines {}
-        if {[file exists $build/${to}_touch.txt]} {
-            set stream [open $build/${to}_touch.txt]
+        if {[file exists $build/${to}_fix.txt]} {
+            set stream [open $build/${to}_fix.txt]
             set lines [split [string trim [read $stream]] \n]
             close $stream
         }
@@ -145,10 +154,10 @@ if {$violations > 0} {
             lappend lines "net $name"
         }
         set lines [lsort -unique $lines]
-        set touch [open $build/${to}_touch.txt w]
-        puts $touch [join $lines \n]
-        close $touch
-        puts $file "route attempt $attempt: $violations violations on [dict size $found] nets, touched up next"
+        set fix [open $build/${to}_fix.txt w]
+        puts $fix [join $lines \n]
+        close $fix
+        puts $file "route attempt $attempt: $violations violations on [dict size $found] nets, [llength $lines] to fix next"
         set status 3
     } else {
         puts $file "route attempt $attempt: $violations violations on [dict size $found] nets left for sign-off"
@@ -156,6 +165,7 @@ if {$violations > 0} {
     }
 }
 if {$status == 0} {
+    file delete $build/${to}_fix.txt
     puts $file [format "%-28s %10d s" "detailed route" [expr {[clock seconds] - $route_start}]]
     puts $file [format "%-28s %10d" "route attempts" $attempt]
     puts $file [format "%-28s %10d" "router violations" $violations]
