@@ -525,10 +525,11 @@ It gives each leaf buffer whose loads are all port registers more than
 and slew. In each round the nets that keep their
 wires are held as special wires while the changed nets are routed, and
 the route starts from a DEF checkpoint, so that the router works on the
-changed nets alone. The nets of a violation that the router leaves are
-routed again from the routed result with all other nets held, in up to
-five attempts a round, and a violation left after the last attempt stays
-for sign-off to report. The router checks no corner spacing against
+changed nets alone, which are the nets of changed or moved cells. The
+nets of a violation that the router leaves are routed again from the
+routed result with all other nets held, in up to five attempts a round,
+and a violation left after the last attempt stays for sign-off to
+report. The router checks no corner spacing against
 special wires, so in the third round its own check is run over the whole
 die on the routed result in a session of its own, which also finds the
 markers of the first two rounds, and the nets of every corner marker
