@@ -786,18 +786,79 @@ port-register spread as before (72.7 ps at SS and 52.1 ps at FF against
 database with the views stage's own commands, one session for each timing
 corner, in its build folder and not through make.
 
-13. Not done
+13. ECO rounds by make (runs 46 and 47)
+=======================================
+
+Run 46 ran the ECO rounds with ``make`` at commit 0671d6e, at 8 threads,
+in the build folder of run 37 (``runs/runs.rst``, section 3), whose stages
+up to the final GDS were kept since their inputs had not changed. In that
+commit a violation left by the router is routed again from the routed
+result, a violation after the last attempt stays for sign-off, and the
+corner check runs in the third round only, over the whole die, in up to
+eight attempts. The rounds' own reports give the figures below.
+
+.. table:: ECO rounds of run 46 (flow's figures)
+
+   ============================  ==========  ==========  ==============
+   Figure                        Round 1     Round 2     Round 3
+   ============================  ==========  ==========  ==============
+   Cells changed or moved        244         36          6
+   Nets rerouted                 3,897       891         334
+   Route attempts                2           2           7, stopped
+   Violations, first attempt     13          5           32
+   Corner markers                --          --          394, then 197
+   Setup WNS at SS after         -4.9 ps     -2.0 ps     --
+   Hold WNS at FF after          -27.3 ps    +0.2 ps     --
+   Slew violations after         6           0           --
+   Time                          3,638 s     2,564 s     stopped at 3 h 19 min
+   ============================  ==========  ==========  ==============
+
+The first round repeated run 37's first attempt exactly (13 violations on
+7 nets), and its second attempt routed those 7 nets again from the routed
+result with 64,271 held, clean in a 185 s route, where run 37 had rerouted
+all 3,897 twice and kept one short. The third round needed four attempts
+to clear its violations (32, 4, 1, then 0), all near the clock roots of
+lane gates of u_ingress_a at the west edge. Its corner check then found
+394 markers on 599 nets, 268 on M3, 120 on M2 and 6 above, and 230 of
+them within 20 um of the west edge, among the input ports' wires and the
+ingress lane clocks. The fifth attempt routed 623 nets again and left 5
+violations; the sixth routed 626 again, because those 5 joined the
+round's touch-up list, for 2,528 s, and the check then found 197 markers
+on 324 nets. With half the markers gone an attempt, the two attempts left
+could not clear them, and the seventh, on 820 nets, was stopped at
+04:29 UTC so that the work could be recorded. ``signoff run`` and the
+project's checks were not reached.
+
+The markers follow the number of rerouted nets: 47 after the 584 nets of
+run 35's third round and 394 after the 5,122 of run 46's three rounds,
+both about 8%. The first round's count came from the nets of every cell
+within 1 um of a changed one, which were rerouted against DRT-1231 before
+a route attempt could route a stuck pin's nets again. Run 47 ran the first
+round alone on run 46's final database without them, at 6 threads, with
+the scripts that commit f9d2847 then took in (its first attempt with the
+route script of commit 0671d6e). It rerouted 498 nets, met no DRT-1231,
+and left 24, 7 and 1 violations in three attempts (1,950, 807 and 517 s);
+its corner check found 85 markers on 131 nets over the whole die, 17% of
+the rerouted nets, so the first round's own nets give more markers than
+the average. Commit
+f9d2847 takes out the neighbours and keeps the nets of violations in a fix
+list of their own, so that a violation no longer sends the round's whole
+touch-up list back to the router. Neither change has run through three
+rounds.
+
+14. Not done
 ============
 
 Run 44's database passes sign-off (run 45), but it was not made by
 ``make signoff``. Runs 38, 41, 42 and 44 ran the stage's scripts by hand
 in build folders of their own, from run 35's routed result with its fill
 taken out, and their attempts add up to six (run 42's fourth attempt was
-run as a last one, and run 44 as a fifth). The touch-up loop clears about
-half of the markers an attempt at about 30 minutes each, and the first and
-second rounds, which reroute thousands of nets, have not run with the
-corner check, so ``make eco`` may end a round with markers left after
-five attempts. ``make signoff`` from a clean checkout was started again
-for commit c620358, before the corner check existed (run 37), and stopped
-in its first ECO round on a violation left after three route attempts
-(``runs/runs.rst``, section 3).
+run as a last one, and run 44 as a fifth). ``make signoff`` has not yet
+run through from a clean checkout: run 37 (commit c620358) stopped in its
+first ECO round, and run 46 (commit 0671d6e, on run 37's stages up to
+GDS) was stopped in the third round with 197 corner markers left and one
+attempt to go. The touch-up loop clears about half of the markers an
+attempt, at 14 to 45 minutes a route and 6 to 8 minutes a check, so the
+stage as committed still depends on how many markers the rounds leave;
+with run 47's 85 after the first round the eight attempts of the last
+round may still not be enough.

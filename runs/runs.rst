@@ -64,6 +64,8 @@ estimate. Area is the Liberty area of cells, taps and macros.
    43   touch-up sign-off  d958acb  sign-off     +7.5    0       +1.2     --        1      21,214      eco_pass.rst
    44   last touch-up      d958acb  ECO          +7.5    --      +4.9     --        0      --          eco_pass.rst
    45   signed off         d958acb  sign-off     +7.5    0       +1.65    --        0      21,214      eco_pass.rst
+   46   make ECO rounds    0671d6e  stopped      -2.0    --      +0.2     --        --     --          eco_pass.rst
+   47   round 1 alone      f9d2847  ECO round 1  --      --      --       --        1      --          eco_pass.rst
    ===  =================  =======  ===========  ======  ======  =======  ========  =====  ==========  ==========================
 
 Run 1 counted 41,894 cells at synthesis with SLOTS at 128, the top of the
@@ -119,7 +121,13 @@ Run 43 is the whole sign-off run on run 42's database. Run 44 is one
 more touch-up of run 42's route, and run 45 the whole sign-off run on its
 database, which gave SIGNOFF PASS. Run 37, ``make
 signoff`` from a clean checkout of commit c620358, stopped in its first
-ECO round (section 3).
+ECO round (section 3). Run 46 is ``make`` of the ECO rounds, the views
+and the verdict in run 37's build folder at commit 0671d6e. Its figures
+are the flow's own after the second round, and it was stopped in the
+seventh route attempt of the third round. Run 47 is the first ECO round
+alone on run 46's final database without the rerouted neighbours of
+changed cells, at 6 threads, with one violation left after its third
+attempt (section 3).
 
 2. RTL freeze
 =============
@@ -188,5 +196,15 @@ before ``signoff run`` and the project's own checks.
    Error: eco_route.tcl, 130 detailed route of the ECO: 1 violations after attempt 3
    make signoff exit 2 after 19166 s
 
-The stage of the current commit makes up to five attempts a round and
-stops the same way on a violation left after the last one.
+Run 46 went on in the same build folder after updating its checkout to
+commit 0671d6e, in which a leftover violation is routed again from the
+routed result and a violation after the last attempt is left for
+sign-off. It ran the two steps of ``make signoff`` without emptying the
+folder (``make BUILD=build/flow gds handoff THREADS=8``, then ``make
+verdict``), so every stage up to the final GDS, whose inputs had not
+changed, was kept from run 37, and the ECO rounds ran from the start. The
+first round took 3,638 s and its second attempt cleared run 37's
+violations in a 185 s route, the second round took 2,564 s, and the third
+found 394 corner markers after its fourth attempt, so it was stopped in
+its seventh (``runs/eco_pass.rst``, section 13). ``signoff run`` and the
+project's checks were not reached.
