@@ -829,6 +829,23 @@ could not clear them, and the seventh, on 820 nets, was stopped at
 04:29 UTC so that the work could be recorded. ``signoff run`` and the
 project's checks were not reached.
 
+The two marker reports of the third round (``6_eco3_corner_4.rpt`` and
+``6_eco3_corner_6.rpt``) were compared by net pair and place. None of the
+197 later markers repeats a pair of the 394 earlier ones, 194 pair a
+touched-up net with a held one, none pairs two touched-up nets, and 99
+lie within 1 um of an earlier marker. A touched-up net thus moves off its
+old neighbour and meets the next held one, which the router does not
+check for corner spacing, while it does check it between the nets that it
+routes. The sixth attempt rerouted 626 nets for 197 markers, one for
+about three nets, against one for thirteen in the rounds' own routes,
+since the touched-up nets all lie where the markers were, most of them at
+the west edge. Two ways out were not tried at this size: touching up only
+the nets of the latest markers, as run 41 did on run 38's 23, which keeps
+the rerouted set from growing but brought two cleared markers back there,
+and showing the router the held wires near the rerouted nets as
+obstructions widened by the corner spacing, so that it keeps the distance
+itself.
+
 The markers follow the number of rerouted nets: 47 after the 584 nets of
 run 35's third round and 394 after the 5,122 of run 46's three rounds,
 both about 8%. The first round's count came from the nets of every cell
