@@ -35,20 +35,8 @@ if {[info exists env(ECO_CORNERS)] && $env(ECO_CORNERS)} {
     puts $file [format "%-28s %10d" "corner markers" $markers]
     puts $file [format "%-28s %10d s" "corner check" [expr {[clock seconds] - $start}]]
     if {$markers > 0 && $attempt < $attempts} {
-        set lines {}
-        if {[file exists $build/${to}_touch.txt]} {
-            set stream [open $build/${to}_touch.txt]
-            set lines [split [string trim [read $stream]] \n]
-            close $stream
-        }
-        foreach name [dict keys $marker_nets] {
-            lappend lines "net $name"
-        }
-        set lines [lsort -unique $lines]
-        set touch [open $build/${to}_touch.txt w]
-        puts $touch [join $lines \n]
-        close $touch
-        puts $file "route attempt $attempt: $markers corner markers on [dict size $marker_nets] nets, [llength $lines] to touch up"
+        set count [add_to_list $build/${to}_touch.txt [dict keys $marker_nets]]
+        puts $file "route attempt $attempt: $markers corner markers on [dict size $marker_nets] nets, $count to touch up"
         close $file
         exit 3
     }

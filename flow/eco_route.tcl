@@ -144,20 +144,8 @@ if {$violations > 0} {
         error "$violations violations left, but no signal net named in $drc"
     }
     if {$attempt < $attempts} {
-        set lines {}
-        if {[file exists $build/${to}_fix.txt]} {
-            set stream [open $build/${to}_fix.txt]
-            set lines [split [string trim [read $stream]] \n]
-            close $stream
-        }
-        foreach name [dict keys $found] {
-            lappend lines "net $name"
-        }
-        set lines [lsort -unique $lines]
-        set fix [open $build/${to}_fix.txt w]
-        puts $fix [join $lines \n]
-        close $fix
-        puts $file "route attempt $attempt: $violations violations on [dict size $found] nets, [llength $lines] to fix next"
+        set count [add_to_list $build/${to}_fix.txt [dict keys $found]]
+        puts $file "route attempt $attempt: $violations violations on [dict size $found] nets, $count to fix next"
         set status 3
     } else {
         puts $file "route attempt $attempt: $violations violations on [dict size $found] nets left for sign-off"
