@@ -41,7 +41,8 @@ set block [ord::get_db_block]
 set file [open $reports/$to.txt a]
 
 # A pin without access point (DRT-1231) stops an attempt with exit code 3,
-# and the pin goes into the retry list (the touch-up list in a touch-up).
+# and the pin goes into the retry list (in a touch-up, the list that the
+# attempt started from).
 # The next attempt also routes the pin's nets and its neighbours' nets.
 # A violation left after the last iteration is handled after the route.
 source [file dirname [info script]]/eco_nets.tcl
