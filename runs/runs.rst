@@ -66,6 +66,7 @@ estimate. Area is the Liberty area of cells, taps and macros.
    45   signed off         d958acb  sign-off     +7.5    0       +1.65    --        0      21,214      eco_pass.rst
    46   make ECO rounds    0671d6e  stopped      -2.0    --      +0.2     --        --     --          eco_pass.rst
    47   round 1 alone      f9d2847  ECO round 1  --      --      --       --        1      --          eco_pass.rst
+   48   clean rebuild      97f3006  det. route   --      --      --       0         --     --          runs.rst
    ===  =================  =======  ===========  ======  ======  =======  ========  =====  ==========  ==========================
 
 Run 1 counted 41,894 cells at synthesis with SLOTS at 128, the top of the
@@ -127,7 +128,8 @@ are the flow's own after the second round, and it was stopped in the
 seventh route attempt of the third round. Run 47 is the first ECO round
 alone on run 46's final database without the rerouted neighbours of
 changed cells, at 6 threads, with one violation left after its third
-attempt (section 3).
+attempt (section 3). Run 48, ``make signoff`` at 12 threads from a clean
+clone, was still in detailed routing when the work was recorded.
 
 2. RTL freeze
 =============
@@ -208,3 +210,15 @@ violations in a 185 s route, the second round took 2,564 s, and the third
 found 394 corner markers after its fourth attempt, so it was stopped in
 its seventh (``runs/eco_pass.rst``, section 13). ``signoff run`` and the
 project's checks were not reached.
+
+Run 48 is ``make signoff THREADS=12`` in a fresh clone of commit 97f3006
+with an empty build folder, started at 04:42 UTC so that the stages up to
+the final GDS could serve the next ECO runs. Its stages took 75 s
+(synthesis), 119 s (floorplan and grid), 256 s (global placement), 147 s
+(placement), 111 s (scan), 466 s (clock tree) and 446 s (global route,
+no overflow); the clock tree and global route ran beside a CI run. The
+detailed route's first two iterations left 18,571 and 2,659 violations,
+the same counts as run 37's at 8 threads, in 27 and 47 min against 36
+and 45 min, so the second iteration gained nothing from 12 threads. The
+run was in the third iteration of its detailed route at 06:41 UTC, when
+this record was written, and the session's end stops it there.
