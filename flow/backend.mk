@@ -86,13 +86,16 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.md5
 # fix, a round copies its input database and views. The edits end at a
 # global-route checkpoint in DEF, and up to five route attempts follow, or
 # eight in the last round. An attempt that a pin without access point, a
-# leftover violation or a corner marker stops exits with 3, and after a
-# violation or a corner marker the next attempt routes their nets again
-# from the routed result. Corner spacing is checked over the whole die in
-# the last round only, which also finds the markers of the rounds before;
-# each check takes 7 to 10 min and each touch-up about 14 min (run 44).
+# leftover violation or a corner marker without patch stops exits with 3,
+# and after a violation or such a marker the next attempt routes their nets
+# again from the routed result. Corner spacing is checked over the whole
+# die in the last round only, which also finds the markers of the rounds
+# before; each check takes 6 to 10 min (runs 44 and 46) and each touch-up
+# 14 to 42 min (runs 44 and 46). A check that patched markers exits with 4
+# and is followed by another, up to ECO_PASSES checks after a route.
 ECO_ATTEMPTS      := 5
 ECO_LAST_ATTEMPTS := 8
+ECO_PASSES        := 3
 ECO_INPUTS := $(addprefix $(FLOW)/,eco.tcl eco_clock.tcl eco_finish.tcl eco_hold.tcl eco_nets.tcl eco_ports.tcl eco_route.tcl \
 	eco_timing.tcl eco_vt.tcl) \
 	$(BACKEND_INPUTS)
@@ -111,9 +114,13 @@ define eco_round
 			status=$$?; \
 			[ $$status -eq 3 ] && continue; \
 			[ $$status -eq 0 ] || break; \
-			$(OFFSCREEN) ECO_TO=$(3) ATTEMPT=$$attempt ATTEMPTS=$(5) ECO_CORNERS=$(6) $(OPENROAD) $(FLOW)/eco_finish.tcl \
-				> $(BUILD)/logs/$(1)_finish_$$attempt.log 2>&1; \
-			status=$$?; \
+			for pass in $$(seq $(ECO_PASSES)); do \
+				$(OFFSCREEN) ECO_TO=$(3) ATTEMPT=$$attempt ATTEMPTS=$(5) PASS=$$pass PASSES=$(ECO_PASSES) \
+					ECO_CORNERS=$(6) $(OPENROAD) $(FLOW)/eco_finish.tcl \
+					> $(BUILD)/logs/$(1)_finish_$${attempt}_$$pass.log 2>&1; \
+				status=$$?; \
+				[ $$status -eq 4 ] || break; \
+			done; \
 			[ $$status -eq 3 ] || break; \
 		done; \
 	fi; \

@@ -20,23 +20,91 @@ set file [open $reports/$to.txt a]
 # Corner spacing
 # ----------------------------------------------------------------------------
 
-# Both nets of each corner marker lose their wires in the next attempt, a
-# touch-up from this route, together with the nets of every earlier marker
-# of the round. With only the latest markers' nets, a net routed again next
-# to one that was held brought back a marker that an earlier touch-up had
-# cleared (run 41). Markers left after the last attempt stay in the
-# database for sign-off to report.
+# Each corner marker is patched (patch_corner in eco_hold.tcl), and the
+# patched route is written back and checked again in the next pass, a
+# session of its own, up to PASSES passes. Where no patch fits, or where a
+# patch brought a marker of another type that the attempt's first check did
+# not show, both nets of the marker go into the touch-up list, and the next
+# attempt routes them again from this route, together with the nets of
+# every such marker before in the round. With only the latest markers' nets,
+# a net routed again next to one that was held brought back a marker that
+# an earlier touch-up had cleared (run 41). Markers left after the last
+# attempt or pass stay in the database for sign-off to report.
 # The check covers the whole die, so it runs in the last round only
 # (ECO_CORNERS=1), where it also finds the markers of the rounds before.
+set pass   [expr {[info exists env(PASS)] ? $env(PASS) : 1}]
+set passes [expr {[info exists env(PASSES)] ? $env(PASSES) : 1}]
 if {[info exists env(ECO_CORNERS)] && $env(ECO_CORNERS)} {
     source [file dirname [info script]]/eco_hold.tcl
     set start [clock seconds]
-    lassign [corner_markers $block $reports/${to}_corner_$attempt.rpt] markers marker_nets
+    lassign [corner_markers $block $reports/${to}_corner_${attempt}_$pass.rpt] \
+        markers marker_nets corners others
     puts $file [format "%-28s %10d" "corner markers" $markers]
     puts $file [format "%-28s %10d s" "corner check" [expr {[clock seconds] - $start}]]
-    if {$markers > 0 && $attempt < $attempts} {
-        set count [add_to_list $build/${to}_touch.txt [dict keys $marker_nets]]
-        puts $file "route attempt $attempt: $markers corner markers on [dict size $marker_nets] nets, $count to touch up"
+
+    # Markers of other types, kept at the first pass of an attempt and
+    # compared at the later ones
+    set baseline $build/${to}_others.txt
+    set touch [dict create]
+    if {$pass == 1} {
+        set stream [open $baseline w]
+        puts $stream [join $others \n]
+        close $stream
+    } else {
+        set stream [open $baseline]
+        set known [split [string trim [read $stream]] \n]
+        close $stream
+        set brought 0
+        foreach other $others {
+            if {$other in $known} continue
+            incr brought
+            puts $file "  patch pass $pass: new [lindex $other 0] marker on [lindex $other 1] at [lrange $other 2 5]"
+            foreach name [lindex $other 6] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touch $name 1
+                }
+            }
+        }
+        puts $file [format "%-28s %10d" "other markers brought" $brought]
+    }
+
+    set patched 0
+    if {$pass < $passes} {
+        set stream [open $build/${to}_patches.txt a]
+        foreach corner $corners {
+            set patch [patch_corner $block $corner]
+            if {[llength $patch]} {
+                puts $stream "attempt $attempt pass $pass: $patch"
+                incr patched
+            } else {
+                foreach name [lindex $corner 5] {
+                    if {[dict exists $marker_nets $name]} {
+                        dict set touch $name 1
+                    }
+                }
+            }
+        }
+        close $stream
+        puts $file [format "%-28s %10d" "corner markers patched" $patched]
+    } else {
+        dict for {name net} $marker_nets {
+            dict set touch $name 1
+        }
+    }
+    if {$patched > 0} {
+        if {[dict size $touch]} {
+            add_to_list $build/${to}_touch.txt [dict keys $touch]
+        }
+        puts $file "route attempt $attempt pass $pass: $patched corner markers patched, checked again next"
+        close $file
+        write_db  $build/${to}_routed.odb
+        write_def $build/${to}_routed.def
+        exit 4
+    }
+    if {[dict size $touch] && $attempt < $attempts} {
+        set count [add_to_list $build/${to}_touch.txt [dict keys $touch]]
+        puts $file "route attempt $attempt: $markers corner markers, [dict size $touch] nets without patch, $count to touch up"
         close $file
         exit 3
     }

@@ -11,8 +11,52 @@
 # held corner (42 markers in sign-off). Keeping the nets within 1 um of the
 # rerouted ones regular made the route as slow as a full one and brought
 # DRT-1231 back in two attempts, so it was taken out again. The corners are
-# checked after the route instead (corner_markers), and both nets of each
-# marker are routed again.
+# checked after the route instead (corner_markers), and each marker is
+# patched (patch_corner) or, where no patch fits, both its nets are routed
+# again.
+
+# Shapes of a wire: {via VIA X Y} for a via and {rect LAYER XL YL XH YH}
+# for a segment or a patch. Patches are decoded apart, since the path
+# iterator leaves them out; a patch's four offsets from the last point
+# follow its opcode in the wire's data.
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set item  [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes [concat via $via [$shape getViaXY]]
+            } else {
+                lappend shapes [list rect [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != 12} {
+        if {$op == 4 || $op == 5} {
+            lassign [$decoder getPoint] x y
+        } elseif {$op == 8} {
+            set id [$decoder getJunctionId]
+            lassign [list [$wire getData $id] [$wire getData [expr {$id + 1}]] \
+                [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]] dx1 dy1 dx2 dy2
+            lappend shapes [list rect [$decoder getLayer] \
+                [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+                [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+        }
+    }
+    return $shapes
+}
 
 proc hold_routes {block} {
     global held
@@ -24,45 +68,15 @@ proc hold_routes {block} {
         if {$wire eq "NULL"} continue
         set swire [odb::dbSWire_create $net ROUTED]
 
-        # Segments and vias
-        set paths [odb::dbWirePathItr]
-        set path  [odb::dbWirePath]
-        set item  [odb::dbWirePathShape]
-        $paths begin $wire
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $item]} {
-                set shape [$item cget -shape]
-                if {[$shape isVia]} {
-                    lassign [$shape getViaXY] x y
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    odb::dbSBox_create $swire $via $x $y NONE
-                } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] \
-                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-                }
-                incr boxes
+        foreach shape [wire_shapes $wire] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape -> via x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                lassign $shape -> layer xl yl xh yh
+                odb::dbSBox_create $swire $layer $xl $yl $xh $yh NONE
             }
-        }
-
-        # Patches, which the path iterator leaves out. A patch's four
-        # offsets from the last point follow its opcode in the wire's data.
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        while {[set op [$decoder next]] != 12} {
-            if {$op == 4 || $op == 5} {
-                lassign [$decoder getPoint] x y
-            } elseif {$op == 8} {
-                set id [$decoder getJunctionId]
-                lassign [list [$wire getData $id] [$wire getData [expr {$id + 1}]] \
-                    [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]] dx1 dy1 dx2 dy2
-                odb::dbSBox_create $swire [$decoder getLayer] \
-                    [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
-                    [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}] NONE
-                incr boxes
-            }
+            incr boxes
         }
 
         set guides {}
@@ -103,6 +117,10 @@ proc release_routes {} {
 # 105 corner markers on run 35's database, run 38). Markers that touch a
 # worker edge are dropped, and the tiles start on worker edges. The check
 # of the whole die at once ran out of memory at 42 GB, so it runs in tiles.
+# Returns the number of corner markers, their signal nets (a dict), the
+# markers as {layer xl yl xh yh names} in database units, and the markers
+# of every other type as {type layer xl yl xh yh} (the router's check also
+# reports end-of-line keep-out and spacing markers that the route left).
 proc corner_markers {block report} {
     set grid [$block getGCellGrid]
     set edges {}
@@ -121,6 +139,8 @@ proc corner_markers {block report} {
     set dbu [$block getDbUnitsPerMicron]
     set nets [dict create]
     set count 0
+    set markers {}
+    set others {}
     set out [open $report w]
     for {set xl $x0} {$xl < [$die xMax]} {incr xl $tile_x} {
         for {set yl $y0} {$yl < [$die yMax]} {incr yl $tile_y} {
@@ -132,8 +152,7 @@ proc corner_markers {block report} {
             foreach line [split [read $stream] \n] {
                 if {[regexp {^violation type: (.*)$} $line -> type]} continue
                 if {[regexp {srcs: (.*)$} $line -> sources]} continue
-                if {$type ne "Corner Spacing"} continue
-                if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> bxl byl bxh byh]} continue
+                if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> bxl byl bxh byh layer]} continue
                 set bxl [expr {round($bxl * $dbu)}]
                 set byl [expr {round($byl * $dbu)}]
                 set bxh [expr {round($bxh * $dbu)}]
@@ -141,9 +160,18 @@ proc corner_markers {block report} {
                 set kx [expr {int(ceil(double($bxl - $x0) / $worker_x))}]
                 set ky [expr {int(ceil(double($byl - $y0) / $worker_y))}]
                 if {$x0 + $kx * $worker_x <= $bxh || $y0 + $ky * $worker_y <= $byh} continue
-                incr count
-                puts $out "$sources [string trim $line]"
+                set names {}
                 foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+                    lappend names $name
+                }
+                if {$type ne "Corner Spacing"} {
+                    lappend others [list $type $layer $bxl $byl $bxh $byh $names]
+                    continue
+                }
+                incr count
+                lappend markers [list $layer $bxl $byl $bxh $byh $names]
+                puts $out "$sources [string trim $line]"
+                foreach name $names {
                     set net [$block findNet $name]
                     if {$net eq "NULL"} {
                         error "corner marker names net $name, which is not in the block"
@@ -164,7 +192,92 @@ proc corner_markers {block report} {
     if {$category ne "NULL"} {
         odb::dbMarkerCategory_destroy $category
     }
-    return [list $count $nets]
+    return [list $count $nets $markers $others]
+}
+
+# ----------------------------------------------------------------------------
+# Corner markers patched
+# ----------------------------------------------------------------------------
+
+# Every corner marker of run 46's last touch-up lay between the ends of two
+# shapes on neighbouring tracks, 0.018 um apart across the tracks (0.024 on
+# M4) and 0 to 0.008 um apart along them, mostly via enclosures (197 of 197
+# markers). The check measures the corner spacing (0.02 um on M2 and M3) in
+# both axes, so the ends clear it once they overlap along the tracks, where
+# the parallel spacing of 0.018 um holds. patch_corner extends one of the two
+# shapes along the layer's direction past the other's end by one grid step,
+# as a patch of its net's wire; on run 46's database this cleared 196 of the
+# 197 markers and left the other marker types in the same windows as they
+# were, and the one left was a new marker at the end of a patch, 0.017 um
+# from a third shape (run 49, checked in windows of 4 x 4 workers). A patched marker is therefore checked again in a session
+# of its own, since the router's check keeps the design that it first read.
+
+# Rectangles of a net's wire on a layer: segments, via enclosures and
+# patches, as {xl yl xh yh}.
+proc net_rects {net layer} {
+    set rects {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $rects
+    }
+    foreach shape [wire_shapes $wire] {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape -> via x y
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] ne $layer} continue
+                lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        } elseif {[lindex $shape 1] eq $layer} {
+            lappend rects [lrange $shape 2 end]
+        }
+    }
+    return $rects
+}
+
+# Extends a shape with a corner on the marker's box along the layer past
+# the box by one grid step. Returns {net layer xl yl xh yh} of the patch, or
+# an empty list when neither signal net has such a shape.
+proc patch_corner {block marker} {
+    lassign $marker layer_name x1 y1 x2 y2 names
+    set tech [[ord::get_db] getTech]
+    set layer [$tech findLayer $layer_name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set step 1
+    if {[$tech hasManufacturingGrid]} {
+        set step [$tech getManufacturingGrid]
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        foreach rect [net_rects $net $layer] {
+            lassign $rect xl yl xh yh
+            set patch {}
+            if {$vertical && ($xh == $x1 || $xl == $x2)} {
+                if {$yh == $y1} {
+                    set patch [list $xl $yh $xh [expr {$y2 + $step}]]
+                } elseif {$yl == $y2} {
+                    set patch [list $xl [expr {$y1 - $step}] $xh $yl]
+                }
+            } elseif {!$vertical && ($yh == $y1 || $yl == $y2)} {
+                if {$xh == $x1} {
+                    set patch [list $xh $yl [expr {$x2 + $step}] $yh]
+                } elseif {$xl == $x2} {
+                    set patch [list [expr {$x1 - $step}] $yl $xl $yh]
+                }
+            }
+            if {![llength $patch]} continue
+            lassign $patch pxl pyl pxh pyh
+            set encoder [odb::dbWireEncoder]
+            $encoder append [$net getWire]
+            $encoder newPath $layer ROUTED
+            $encoder addPoint $pxl $pyl
+            $encoder addRect 0 0 [expr {$pxh - $pxl}] [expr {$pyh - $pyl}]
+            $encoder end
+            return [concat [list $name $layer_name] $patch]
+        }
+    }
+    return {}
 }
 
 # Adds "net NAME" lines for the given nets to a list file of a round (the
