@@ -11,8 +11,8 @@ set kit     $build/kit
 
 # An attempt starts from the round's global-route checkpoint in DEF, or,
 # once a route has run through, from that route with the nets of its
-# violations (the fix list) or of the round's corner markers (the touch-up
-# list) unrouted. The router crashed at its end (dbITerm::setAccessPoint)
+# violations (the fix list) or of the round's unpatched corner markers (the
+# touch-up list) unrouted. The router crashed at its end (dbITerm::setAccessPoint)
 # with held nets on a database read with read_db, and ran through on one
 # read from DEF.
 set attempt  [expr {[info exists env(ATTEMPT)] ? $env(ATTEMPT) : 1}]
@@ -121,7 +121,7 @@ if {[catch {tee -file $log $route} message]} {
 # only them again from this route: in run 37 two more attempts from the
 # global-route checkpoint rerouted all 3,897 nets of the first round for
 # 38 min each and left the same short. The fix list is apart from the
-# touch-up list, which gathers every corner marker's nets of the round: in
+# touch-up list, which gathers the nets of the round's corner markers: in
 # run 46 five violations after a touch-up of 623 nets put all 626 into the
 # next attempt. A clean route clears the fix list. After the last attempt
 # the route is kept with its violations, so that sign-off reports them.
