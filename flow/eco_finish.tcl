@@ -38,8 +38,9 @@ if {[info exists env(ECO_CORNERS)] && $env(ECO_CORNERS)} {
     source [file dirname [info script]]/eco_hold.tcl
     set start [clock seconds]
     lassign [corner_markers $block $reports/${to}_corner_${attempt}_$pass.rpt] \
-        markers marker_nets corners others
+        markers marker_nets corners others edge_markers
     puts $file [format "%-28s %10d" "corner markers" $markers]
+    puts $file [format "%-28s %10d" "corner markers on edges" [llength $edge_markers]]
     puts $file [format "%-28s %10d s" "corner check" [expr {[clock seconds] - $start}]]
 
     # Markers of other types, kept at the first pass of an attempt and
@@ -85,8 +86,18 @@ if {[info exists env(ECO_CORNERS)] && $env(ECO_CORNERS)} {
                 }
             }
         }
+        set edge_patched 0
+        foreach corner $edge_markers {
+            set patch [patch_corner $block $corner 1]
+            if {[llength $patch]} {
+                puts $stream "attempt $attempt pass $pass, worker edge: $patch"
+                incr edge_patched
+            }
+        }
         close $stream
         puts $file [format "%-28s %10d" "corner markers patched" $patched]
+        puts $file [format "%-28s %10d" "edge markers patched" $edge_patched]
+        incr patched $edge_patched
     } else {
         dict for {name net} $marker_nets {
             dict set touch $name 1

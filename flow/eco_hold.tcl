@@ -115,12 +115,14 @@ proc release_routes {} {
 # The router's check runs in workers of seven GCells from the grid origin,
 # and a wire cut at a worker's edge shows corners that are not there (58 of
 # 105 corner markers on run 35's database, run 38). Markers that touch a
-# worker edge are dropped, and the tiles start on worker edges. The check
-# of the whole die at once ran out of memory at 42 GB, so it runs in tiles.
-# Returns the number of corner markers, their signal nets (a dict), the
-# markers as {layer xl yl xh yh names} in database units, and the markers
-# of every other type as {type layer xl yl xh yh} (the router's check also
-# reports end-of-line keep-out and spacing markers that the route left).
+# worker edge are therefore kept apart, and the tiles start on worker
+# edges. Some of them are real, though: sign-off found 6 on run 49's
+# patched route, all on worker edges. The check of the whole die at once
+# ran out of memory at 42 GB, so it runs in tiles.
+# Returns the number of corner markers off worker edges, their signal nets
+# (a dict), those markers as {layer xl yl xh yh names} in database units,
+# the markers of every other type off worker edges as {type layer xl yl xh
+# yh names}, and the corner markers on worker edges.
 proc corner_markers {block report} {
     set grid [$block getGCellGrid]
     set edges {}
@@ -141,6 +143,7 @@ proc corner_markers {block report} {
     set count 0
     set markers {}
     set others {}
+    set edge_markers {}
     set out [open $report w]
     for {set xl $x0} {$xl < [$die xMax]} {incr xl $tile_x} {
         for {set yl $y0} {$yl < [$die yMax]} {incr yl $tile_y} {
@@ -159,10 +162,17 @@ proc corner_markers {block report} {
                 set byh [expr {round($byh * $dbu)}]
                 set kx [expr {int(ceil(double($bxl - $x0) / $worker_x))}]
                 set ky [expr {int(ceil(double($byl - $y0) / $worker_y))}]
-                if {$x0 + $kx * $worker_x <= $bxh || $y0 + $ky * $worker_y <= $byh} continue
+                set on_edge [expr {$x0 + $kx * $worker_x <= $bxh || $y0 + $ky * $worker_y <= $byh}]
                 set names {}
                 foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
                     lappend names $name
+                }
+                if {$on_edge} {
+                    if {$type eq "Corner Spacing"} {
+                        lappend edge_markers [list $layer $bxl $byl $bxh $byh $names]
+                        puts $out "worker edge: $sources [string trim $line]"
+                    }
+                    continue
                 }
                 if {$type ne "Corner Spacing"} {
                     lappend others [list $type $layer $bxl $byl $bxh $byh $names]
@@ -192,7 +202,7 @@ proc corner_markers {block report} {
     if {$category ne "NULL"} {
         odb::dbMarkerCategory_destroy $category
     }
-    return [list $count $nets $markers $others]
+    return [list $count $nets $markers $others $edge_markers]
 }
 
 # ----------------------------------------------------------------------------
@@ -201,16 +211,17 @@ proc corner_markers {block report} {
 
 # Every corner marker of run 46's last touch-up lay between the ends of two
 # shapes on neighbouring tracks, 0.018 um apart across the tracks (0.024 on
-# M4) and 0 to 0.008 um apart along them, mostly via enclosures (197 of 197
-# markers). The check measures the corner spacing (0.02 um on M2 and M3) in
-# both axes, so the ends clear it once they overlap along the tracks, where
-# the parallel spacing of 0.018 um holds. patch_corner extends one of the two
-# shapes along the layer's direction past the other's end by one grid step,
-# as a patch of its net's wire; on run 46's database this cleared 196 of the
-# 197 markers and left the other marker types in the same windows as they
-# were, and the one left was a new marker at the end of a patch, 0.017 um
-# from a third shape (run 49, checked in windows of 4 x 4 workers). A patched marker is therefore checked again in a session
-# of its own, since the router's check keeps the design that it first read.
+# M4) and 0 to 0.008 um apart along them, mostly via enclosures. The check
+# measures the corner spacing (0.02 um on M2 and M3) on each axis, so the
+# ends clear it once they overlap along the tracks, where the parallel
+# spacing of 0.018 um holds. patch_corner extends one of the two shapes
+# along the layer's direction past the other's end by one grid step, as a
+# patch of its net's wire (run 49). A patched marker is checked again in a
+# session of its own, since the router's check keeps the design that it
+# first read. A marker on a worker edge is patched only where the shapes of
+# both its nets have a convex corner on it, which a wire cut at the edge
+# has not (61 markers on worker edges of run 49's route had a shape corner
+# of both nets on them, where sign-off found 6).
 
 # Rectangles of a net's wire on a layer: segments, via enclosures and
 # patches, as {xl yl xh yh}.
@@ -235,10 +246,31 @@ proc net_rects {net layer} {
     return $rects
 }
 
+# A point is a convex corner of a net's shapes where the shapes cover one
+# of the four unit squares around it. A shape's corner under another shape
+# of the same net is none, though the check shows it where a worker edge
+# cuts the other shape.
+proc convex_corner {rects x y} {
+    set covered 0
+    foreach {dx dy} {-1 -1 0 -1 -1 0 0 0} {
+        set sx [expr {$x + $dx}]
+        set sy [expr {$y + $dy}]
+        foreach rect $rects {
+            lassign $rect xl yl xh yh
+            if {$xl <= $sx && $xh >= $sx + 1 && $yl <= $sy && $yh >= $sy + 1} {
+                incr covered
+                break
+            }
+        }
+    }
+    return [expr {$covered == 1}]
+}
+
 # Extends a shape with a corner on the marker's box along the layer past
 # the box by one grid step. Returns {net layer xl yl xh yh} of the patch, or
-# an empty list when neither signal net has such a shape.
-proc patch_corner {block marker} {
+# an empty list when no signal net has such a shape, or, with every set,
+# when one of them has none.
+proc patch_corner {block marker {every 0}} {
     lassign $marker layer_name x1 y1 x2 y2 names
     set tech [[ord::get_db] getTech]
     set layer [$tech findLayer $layer_name]
@@ -247,55 +279,52 @@ proc patch_corner {block marker} {
     if {[$tech hasManufacturingGrid]} {
         set step [$tech getManufacturingGrid]
     }
+    set patches {}
+    set signal_nets 0
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        foreach rect [net_rects $net $layer] {
+        incr signal_nets
+        set rects [net_rects $net $layer]
+        foreach rect $rects {
             lassign $rect xl yl xh yh
             set patch {}
             if {$vertical && ($xh == $x1 || $xl == $x2)} {
+                set corner_x [expr {$xh == $x1 ? $xh : $xl}]
                 if {$yh == $y1} {
                     set patch [list $xl $yh $xh [expr {$y2 + $step}]]
+                    set corner [list $corner_x $yh]
                 } elseif {$yl == $y2} {
                     set patch [list $xl [expr {$y1 - $step}] $xh $yl]
+                    set corner [list $corner_x $yl]
                 }
             } elseif {!$vertical && ($yh == $y1 || $yl == $y2)} {
+                set corner_y [expr {$yh == $y1 ? $yh : $yl}]
                 if {$xh == $x1} {
                     set patch [list $xh $yl [expr {$x2 + $step}] $yh]
+                    set corner [list $xh $corner_y]
                 } elseif {$xl == $x2} {
                     set patch [list [expr {$x1 - $step}] $yl $xl $yh]
+                    set corner [list $xl $corner_y]
                 }
             }
-            if {![llength $patch]} continue
-            lassign $patch pxl pyl pxh pyh
-            set encoder [odb::dbWireEncoder]
-            $encoder append [$net getWire]
-            $encoder newPath $layer ROUTED
-            $encoder addPoint $pxl $pyl
-            $encoder addRect 0 0 [expr {$pxh - $pxl}] [expr {$pyh - $pyl}]
-            $encoder end
-            return [concat [list $name $layer_name] $patch]
+            if {[llength $patch] && [convex_corner $rects {*}$corner]} {
+                lappend patches $net $patch
+                break
+            }
         }
     }
-    return {}
-}
+    if {![llength $patches] || ($every && [llength $patches] < 2 * $signal_nets)} {
+        return {}
+    }
 
-# Adds "net NAME" lines for the given nets to a list file of a round (the
-# touch-up or the fix list), keeping what it held, and returns how many
-# lines it holds then.
-proc add_to_list {path names} {
-    set lines {}
-    if {[file exists $path]} {
-        set stream [open $path]
-        set lines [split [string trim [read $stream]] \n]
-        close $stream
-    }
-    foreach name $names {
-        lappend lines "net $name"
-    }
-    set lines [lsort -unique $lines]
-    set stream [open $path w]
-    puts $stream [join $lines \n]
-    close $stream
-    return [llength $lines]
+    lassign $patches net patch
+    lassign $patch pxl pyl pxh pyh
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $pxl $pyl
+    $encoder addRect 0 0 [expr {$pxh - $pxl}] [expr {$pyh - $pyl}]
+    $encoder end
+    return [concat [list [$net getName] $layer_name] $patch]
 }
