@@ -328,3 +328,23 @@ proc patch_corner {block marker {every 0}} {
     $encoder end
     return [concat [list [$net getName] $layer_name] $patch]
 }
+
+# Adds "net NAME" lines for the given nets to a list file of a round (the
+# touch-up or the fix list), keeping what it held, and returns how many
+# lines it holds then.
+proc add_to_list {path names} {
+    set lines {}
+    if {[file exists $path]} {
+        set stream [open $path]
+        set lines [split [string trim [read $stream]] \n]
+        close $stream
+    }
+    foreach name $names {
+        lappend lines "net $name"
+    }
+    set lines [lsort -unique $lines]
+    set stream [open $path w]
+    puts $stream [join $lines \n]
+    close $stream
+    return [llength $lines]
+}
