@@ -14,7 +14,7 @@ set to   $env(ECO_TO)
 read_db $build/$from.odb
 file delete $build/${to}_groute.def $build/${to}_groute.guide $build/${to}_retry.txt \
     $build/${to}_routed.odb $build/${to}_routed.def $build/${to}_routed.guide $build/${to}_touch.txt \
-    $build/${to}_fix.txt
+    $build/${to}_fix.txt $build/${to}_patches.txt $build/${to}_others.txt
 source [file dirname [info script]]/eco_timing.tcl
 
 set_thread_count $threads

@@ -62,6 +62,27 @@ proc add_neighbours {inst} {
     }
 }
 
+# Nets of the cells within 1 um of the cells of the given nets (a dict)
+# that lie within 2 um of a violation box {xl yl xh yh}
+proc nets_around {found boxes} {
+    set nets [dict create]
+    set margin [ord::microns_to_dbu 2.0]
+    dict for {name net} $found {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set box [$inst getBBox]
+            foreach violation $boxes {
+                lassign $violation bxl byl bxh byh
+                if {[$box xMax] + $margin < $bxl || [$box xMin] - $margin > $bxh ||
+                    [$box yMax] + $margin < $byl || [$box yMin] - $margin > $byh} continue
+                add_neighbours $inst
+                break
+            }
+        }
+    }
+    return $nets
+}
+
 proc destroy_wires {nets} {
     dict for {name net} $nets {
         set wire [$net getWire]

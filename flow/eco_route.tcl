@@ -126,18 +126,23 @@ if {[catch {tee -file $log $route} message]} {
 # next attempt. A clean route clears the fix list. After the last attempt
 # the route is kept with its violations, so that sign-off reports them.
 set violations [drt::detailed_route_num_drvs]
+release_routes
 set status 0
 if {$violations > 0} {
     set found [dict create]
+    set boxes {}
     set stream [open $drc]
     foreach line [split [read $stream] \n] {
         if {[string match "*srcs:*" $line]} {
             foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
                 set net [$block findNet $name]
                 if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set found $name 1
+                    dict set found $name $net
                 }
             }
+        } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> bxl byl bxh byh]} {
+            lappend boxes [list [ord::microns_to_dbu $bxl] [ord::microns_to_dbu $byl] \
+                [ord::microns_to_dbu $bxh] [ord::microns_to_dbu $byh]]
         }
     }
     close $stream
@@ -145,7 +150,24 @@ if {$violations > 0} {
         error "$violations violations left, but no signal net named in $drc"
     }
     if {$attempt < $attempts} {
-        set count [add_to_list $build/${to}_fix.txt [dict keys $found]]
+        set fix $build/${to}_fix.txt
+        set before 0
+        if {[file exists $fix]} {
+            set stream [open $fix]
+            set before [llength [split [string trim [read $stream]] \n]]
+            close $stream
+        }
+        set count [add_to_list $fix [dict keys $found]]
+
+        # The same nets again: in run 48's first round three violations
+        # came back on 2 of the 17 fixed nets in three attempts. The nets
+        # around them then lose their held wires too, to give the router
+        # room.
+        if {$count == $before} {
+            set around [nets_around $found $boxes]
+            set count [add_to_list $fix [dict keys $around]]
+            puts $file "route attempt $attempt: the same nets again, [dict size $around] nets around them added"
+        }
         puts $file "route attempt $attempt: $violations violations on [dict size $found] nets, $count to fix next"
         set status 3
     } else {
@@ -160,7 +182,6 @@ if {$status == 0} {
     puts $file [format "%-28s %10d" "router violations" $violations]
 }
 close $file
-release_routes
 
 # The corner check and the finish read the routed result in a session of
 # their own (eco_finish.tcl). In this session the router's check still saw
