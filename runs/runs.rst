@@ -66,7 +66,10 @@ estimate. Area is the Liberty area of cells, taps and macros.
    45   signed off         d958acb  sign-off     +7.5    0       +1.65    --        0      21,214      eco_pass.rst
    46   make ECO rounds    0671d6e  stopped      -2.0    --      +0.2     --        --     --          eco_pass.rst
    47   round 1 alone      f9d2847  ECO round 1  --      --      --       --        1      --          eco_pass.rst
-   48   clean rebuild      97f3006  det. route   --      --      --       0         --     --          runs.rst
+   48   clean rebuild      2387aa7  sign-off     +1.6    0       -2.7     0         2      21,198      runs.rst
+   49   corner patches     5ad721b  ECO round 3  -10.9   --      +4.1     --        6      --          eco_pass.rst
+   50   edge patches       c2005c7  ECO round 3  -10.9   --      +4.1     --        0      --          eco_pass.rst
+   51   fix list           bdf4ced  ECO round 1  --      --      --       --        0      --          eco_pass.rst
    ===  =================  =======  ===========  ======  ======  =======  ========  =====  ==========  ==========================
 
 Run 1 counted 41,894 cells at synthesis with SLOTS at 128, the top of the
@@ -128,8 +131,14 @@ are the flow's own after the second round, and it was stopped in the
 seventh route attempt of the third round. Run 47 is the first ECO round
 alone on run 46's final database without the rerouted neighbours of
 changed cells, at 6 threads, with one violation left after its third
-attempt (section 3). Run 48, ``make signoff`` at 12 threads from a clean
-clone, was still in detailed routing when the work was recorded.
+attempt (section 3). Run 48 is ``make signoff`` at 12 threads from a
+clean clone (section 3). Run 49 patched the corner markers of run 46's
+sixth attempt and ran sign-off's routing, DRC and LVS checks on the
+result, whose DRC column is the routing check's count, as is run 50's. Run 50 ran the
+check passes with the patches on worker edges on the same route, and run
+51 routed run 48's first-round result again from the nets of its last
+violations (``runs/eco_pass.rst``, sections 14 and 15). The figures of
+runs 49 and 50 are the flow's own on run 46's third-round route.
 
 2. RTL freeze
 =============
@@ -212,13 +221,97 @@ its seventh (``runs/eco_pass.rst``, section 13). ``signoff run`` and the
 project's checks were not reached.
 
 Run 48 is ``make signoff THREADS=12`` in a fresh clone of commit 97f3006
-with an empty build folder, started at 04:42 UTC so that the stages up to
-the final GDS could serve the next ECO runs. Its stages took 75 s
-(synthesis), 119 s (floorplan and grid), 256 s (global placement), 147 s
-(placement), 111 s (scan), 466 s (clock tree) and 446 s (global route,
-no overflow); the clock tree and global route ran beside a CI run. The
-detailed route's first two iterations left 18,571 and 2,659 violations,
-the same counts as run 37's at 8 threads, in 27 and 47 min against 36
-and 45 min, so the second iteration gained nothing from 12 threads. The
-run was in the third iteration of its detailed route at 06:41 UTC, when
-this record was written, and the session's end stops it there.
+with an empty build folder, started at 04:42 UTC. It was stopped in its
+detailed route by the end of that work, and went on from its global-route
+checkpoint in the same folder, with the clone brought to each later
+commit and the two steps of ``make signoff`` run without emptying the
+folder, as in run 46. Every stage before the ECO rounds kept or redid its
+work by the content of its inputs, which no later commit changed. The
+stage times are listed below.
+
+.. table:: Stage times of run 48
+
+   ======================  ==========  ==============================================
+   Stage                   Time        Result
+   ======================  ==========  ==============================================
+   Synthesis               75 s        --
+   Floorplan and grid      119 s       --
+   Placement               403 s       global and detailed
+   Scan stitching          111 s       16 chains
+   Clock tree              466 s       --
+   Global route            446 s       no overflow
+   Detailed route          6,509 s     0 violations
+   Finish and GDS          303 s       -5.7 ps at SS, +2.3 ps at FF
+   ECO round 1             4,207 s     3 violations left, -3.5 ps, -27.3 ps
+   ECO round 2             1,330 s     0 violations, +1.6 ps, -0.8 ps
+   ECO round 3             2,200 s     98 corner markers patched, +1.6 ps, +5.4 ps
+   Views                   346 s       LEF, SS and FF Liberty
+   ======================  ==========  ==============================================
+
+The picture shows run 48's final database after the third ECO round, as
+``flow/eco_finish.tcl`` draws it (``6_eco3.png``), scaled to 700 pixels
+wide with ImageMagick's ``convert``.
+
+.. image:: make_layout.png
+   :width: 480
+   :alt: Run 48 after the third ECO round
+
+The detailed route took 6,509 s at 12 threads against run 37's 8,736 s
+at 8, with the same violation counts in its first two iterations and the
+same final timing as runs 16 and 37. The ECO rounds ran at commit 2387aa7
+(the clone was updated at 08:48 UTC, after the final GDS). The first round
+rerouted 498 nets, the nets of changed cells alone, and kept three
+end-of-line keep-out violations on M2 between net10611 and net26075 at
+(15.86, 22.25) um through its last three attempts, which went to sign-off.
+The second rerouted 75 nets. The third was first run at commit c2005c7,
+which had lost ``add_to_list`` from ``flow/eco_hold.tcl``, and stopped when
+its first route left two violations. The clone was set back to 2387aa7,
+whose content the first two rounds' stamps held, so that ``make`` redid the
+third round alone: two route attempts, then 98 corner markers inside the
+workers, all patched in the first check and none left in the second.
+Setup and hold in the table are the rounds' own figures at SS and FF.
+
+The verdict step ran ``signoff run`` at 12 threads (2,421 s) and the
+project's checks on the third round's database. Sign-off gave SIGNOFF
+FAIL with 25 checks passed and three failed, each with a pending row.
+Its record check passed, so run 48's main figures lie within 2% of run
+45's.
+
+.. code-block:: text
+
+   FAIL  slack        47 of 48 items passed, 555 s
+           fail hold/shift/SS: -0.002691 ns (at least 0), scan_in[11] to u_egress.g_lane[1].lane_data[5]_reg/SI; 1 of 26598 endpoints miss
+   FAIL  drc          3 of 4 items passed, 1079 s
+           fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (3.99, 15.69) in d2d_tx, (3.99, 26.60) in d2d_tx
+   FAIL  routing      5 of 7 items passed, 1813 s
+           fail rules/Corner_Spacing/M3: 2 in .../routing/violations.txt: ... at 3.987 15.690 um, net10712 and net26093 at 3.987 26.598 um
+           fail rules/Lef58EolKeepOut/M2: 3 in .../routing/violations.txt: net10611 and net26075 at 15.876 22.248 um, ...
+   SIGNOFF FAIL d2d_tx (not signed off): 25 passed; failed: routing, drc, slack
+
+The two corner markers lie on the worker line at x = 3.99 um, where the
+corner check of commit 2387aa7 dropped every marker, and the end-of-line
+markers are the first round's leftover violations. Commit c2005c7 patches
+markers on worker edges (run 50 passed routing and DRC with it), and
+commit bdf4ced frees the nets around a violation that comes back. The
+shift-mode hold path starts at a scan input whose hold the ECO rounds
+repair against a port delay at the clock's mean arrival, and they report
+hold at FF only. The lock check was not applicable, since the clone had no
+lock folder beside it. Of the project's checks, utilization (51.3% of the
+core at the final stage, reported only), SLVT share (4.3%), scan shift
+(16 of 16 chains) and the four-state check passed, and the port-register
+check failed with a spread of 66.2 ps at SS and 47.7 ps at FF against
+30 ps and 384.9 ps of insertion against 300 ps, so ``make signoff`` ended
+with exit code 2 after the verdicts.
+
+.. table:: Sign-off figures of runs 45 and 48
+
+   ============================  ==============  ==============
+   Figure                        Run 45          Run 48
+   ============================  ==============  ==============
+   Setup slack, worst            +7.5 ps         +1.6 ps
+   Hold slack, worst             +1.65 ps        -2.7 ps
+   Cell area                     9,797.2 um2     9,782.1 um2
+   Wire length                   562,607 um      560,940 um
+   Power                         103.84 mW       103.86 mW
+   Checks passed                 28              25
+   ============================  ==============  ==============
