@@ -71,7 +71,9 @@ if {[overflow $route_log] > 0} {
 
 estimate_parasitics -global_routing
 
-repair_design
+# Run 55 routed 37 pins over the Liberty's 320 ps at SS (worst 448 ps) where
+# this repair had left none, so nets are repaired to 80% of the limit.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
