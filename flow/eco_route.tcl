@@ -87,7 +87,8 @@ if {[dict size $nets]} {
 
 set log $build/logs/6_eco_droute_$attempt.log
 set start [clock seconds]
-if {[catch {tee -file $log {detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1}} message]} {
+set route [list detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1]
+if {[catch {tee -file $log $route} message]} {
     if {![string match *DRT-1231* $message]} {
         error "detailed route of the ECO: $message"
     }
