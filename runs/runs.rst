@@ -74,6 +74,7 @@ estimate. Area is the Liberty area of cells, taps and macros.
    53   clock tree stage   8bfd744  clock tree   +2.2    0       -3.1     0         --     --          clock_stage.rst
    54   one ECO round      d7d4a99  stopped      +3.0    --      +8.1     --        --     --          clock_stage.rst
    55   clean rebuild      c371907  sign-off     +22.5   0       -3.5     0         0      20,189      runs.rst
+   56   clean rebuild      9c977fd  ECO route    +35.7   0       +2.9     0         0      --          runs.rst
    ===  =================  =======  ===========  ======  ======  =======  ========  =====  ==========  ==========================
 
 Run 1 counted 41,894 cells at synthesis with SLOTS at 128, the top of the
@@ -157,7 +158,10 @@ stopped by hand after its first pass to free memory for run 55, and the
 stage's fill, views and extraction were run on its global-route
 checkpoint without that route. Run 55 is ``make signoff`` at 12 threads
 from a clean clone (section 4), judged on its final database before the
-ECO, whose route was stopped.
+ECO, whose route was stopped. Run 56 is ``make signoff`` at 12 threads from a clean clone
+(section 5), whose ECO stage stopped on a script fault after its route had
+reached 0 violations. Its row holds the final database's figures as the
+flow reports them.
 
 2. RTL freeze
 =============
@@ -459,3 +463,87 @@ four-state check passed, and the port-register check failed.
 
 Run 48's figures are those of its third ECO round's database, and run
 55's those of its final database before the ECO.
+
+5. The ECO route without the clock nets' rule
+=============================================
+
+Before run 56, the ECO route session of commit 7285adc, which takes the
+tree builder's non-default rule off every net that carries it, was run on
+run 55's ECO checkpoint at 6 threads. Its first pass took 19 min and left
+135 violations against 1,235 with the rule, none of them on M1 and 3 of
+metal spacing on M2. The rest were shorts, end-of-line and recheck markers
+of the kind that later passes clear. It was stopped in its second pass,
+since its 27 GB beside run 56's detailed route (28 GB at its peak in run
+55) would have run the machine out of memory.
+
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      3      0      1      0      2      0      1
+   EOL                  1      0      0      0      2      0      1      0      4      0
+   Metal Spacing        3      0      1      0      2      0      1      0      4      0
+   Recheck             15      0      4      0      0      0      0      0      0      0
+   Short               13      2      9      0     20      0      1      0      9      0
+   eolKeepOut           9      0      0      0      6      0      6      0     15      0
+
+Run 56 is ``make signoff THREADS=12`` in a fresh clone of commit 7285adc
+with an empty build folder, started at 23:07 UTC. Commit 9c977fd, which
+gives the global route stage's ``repair_design`` a margin of 20% on slew
+and 10% on capacitance, was pulled into the clone while its scan stage
+ran. Global route is the only stage that reads the changed script, so the
+run's stages are those of a clean run of 9c977fd.
+
+.. table:: Stage times of run 56
+
+   ======================  ==========  ===========================================
+   Stage                   Time        Result
+   ======================  ==========  ===========================================
+   Kit copy                5 s         --
+   Synthesis               69 s        --
+   Floorplan and grid      123 s       --
+   Global placement        299 s       --
+   Placement               134 s       --
+   Scan stitching          113 s       16 chains
+   Clock tree              435 s       +2.2 ps setup, -3.1 ps hold at FF
+   Global route            352 s       +13.5 ps setup, +11.5 ps hold at FF, no overflow
+   Detailed route          4,921 s     0 violations
+   Finish                  315 s       +35.7 ps setup, +2.9 ps hold at FF
+   ECO                     about 25 m  0 violations, stopped on ODB-0269
+   ======================  ==========  ===========================================
+
+The clock tree stage is that of commit 8bfd744 (``runs/clock_stage.rst``,
+section 2). Its report put the clk sinks at 351.3 to 465.3 ps at SS on
+estimated parasitics, and the final database put the mean arrival at
+329.8 ps at SS and 217.3 ps at FF. Global route took 352 s against run
+55's 676 s. The detailed route's first pass left 16,125 violations
+(16,459 in run 55) and its second 1,962 (1,945), and the route took
+4,921 s against 5,828 s. The final database had 2 pins over the slew
+limit in the flow's report, against 37 in run 55.
+
+The ECO stage repaired 32 cells with 30 hold buffers and routed 64 nets
+again. Its route's first pass took 11 min and left 28 violations, and its
+second took 9 min and left none.
+
+.. code-block:: text
+
+   hold WNS at ff before                       2.9 ps
+   slew violations before                        2
+   hold WNS at ff after repair                 8.1 ps
+   slew violations after repair                  0
+   [INFO DRT-0199]   Number of violations = 28.
+   [INFO DRT-0199]   Number of violations = 0.
+   [ERROR ODB-0269] Unable to open $reports/6_eco_drc.rpt to write markers
+
+The route then failed to write its marker file. OpenROAD's ``tee`` runs a
+command given in braces without substituting its variables, so the router
+was handed the literal path ``$reports/6_eco_drc.rpt``. The stage wrote no
+database and ``make signoff`` ended with exit code 2 after 8,636 s.
+Commit 5d58719 builds the command as a list. Run 55 never reached this
+line, since its route was stopped. The same form in the global route
+stage's ``-congestion_report_file`` leaves that report unwritten. It was
+not changed, since the change would rebuild that stage.
+
+``make signoff`` was then started again in the same clone at commit
+5d58719, expecting it to redo only the ECO. Its full-flow target empties
+the build folder first, so it rebuilt every stage from clean, as run 57.
+
