@@ -236,13 +236,18 @@ fail. It did.
    [ERROR STA-0164] .../handoff_check/fault/d2d_tx_ss.lib line 38172, syntax error
    FAIL .../handoff_check/fault/d2d_tx_ss.lib does not load: STA-0164
 
-6. Not done
-===========
+6. Results on run 57's database
+===============================
 
-The views and the read-back ran on run 48's 6_eco3 and not on a 6_eco of
-the single ECO stage, which has not been built yet. The hand-off GDS
-follows the ECO stage's rule for 6_eco.gds. The stages before the views
-were not rebuilt for this record.
+Sections 3 to 5 ran on run 48's 6_eco3. Run 57 then built the views and
+ran the read-back from its own 6_eco database as part of ``make signoff``
+(``runs/runs.rst``, section 6). All seven sessions passed, and the 56
+judged arcs lay within 1.58 ps of the block at SS and 1.30 ps at FF, the
+largest at sb_credit[7] in both. The block's link_data[0] clock-to-output
+at SS was 610.4 ps against run 48's 671.5 ps.
+
+7. Not done
+===========
 
 The following points are open or were not checked:
 
@@ -256,4 +261,3 @@ The following points are open or were not checked:
   chip, and the SPEF was not read with a top's parasitics.
 * ``signoff run`` was not run for this record. The block's sign-off
   judges the GDS, which is copied unchanged, and none of the other views.
-* ``make signoff`` does not run ``make handoff-check``.
