@@ -46,9 +46,9 @@ listed below.
 ===================
 
 The figures that the chip needs from the block are collected in the table
-below, each with the run of the run table that made it. Run 55 is the
+below, each with the run of the run table that made it. Run 57 is the
 latest whole run, ``make signoff`` from a clean checkout, and its figures
-are those of its final database before the ECO, whose route was stopped.
+are those of its final database after the ECO.
 Timing figures rest on the typical-only timing view of fakeram_256x64 with
 a 10% derate, and the power and IR figures on the specification's 3.5 mW
 for each macro, so both kinds are estimates. The outline, pins and bumps
@@ -60,25 +60,22 @@ are exact.
    Figure                                  Value                  Run, source                   Basis
    ======================================  =====================  ============================  ==========
    Die outline                             226.476 x 188.730 um   run 4, fixed at RTL freeze    exact
-   Cell area                               8,773.2 um2            run 55, sign-off              exact
-   Power at full rate, both stacks         106.69 mW              run 55, sign-off              estimate
-   clk insertion at port registers, SS     323.0 ps (mean)        run 55, make check-skew       estimate
-   clk insertion at port registers, FF     215.7 ps (mean)        run 55, make check-skew       estimate
-   Port-register spread, SS                79.1 ps                run 55, make check-skew       estimate
-   Port-register spread, FF                57.7 ps                run 55, make check-skew       estimate
-   link_data[0] clock-to-output, SS        671.1 ps               run 48, SS Liberty view       estimate
-   Setup slack, func mode, SS              +22.5 ps               run 55, sign-off              estimate
-   Hold slack, func mode, FF               -3.5 ps                run 55, sign-off              estimate
-   Hold slack, both modes, SS              +10.3 ps               run 55, sign-off              estimate
-   Hold slack at FF after the ECO repair   +8.0 ps                run 55, ECO session           estimate
-   Static IR drop, VDD                     2.59%                  run 55, sign-off              estimate
-   Static IR drop, VSS                     2.66%                  run 55, sign-off              estimate
+   Cell area                               8,764.9 um2            run 57, sign-off              exact
+   Power at full rate, both stacks         106.87 mW              run 57, sign-off              estimate
+   clk insertion at port registers, SS     319.9 ps (mean)        run 57, make check-skew       estimate
+   clk insertion at port registers, FF     210.5 ps (mean)        run 57, make check-skew       estimate
+   Port-register spread, SS                63.1 ps                run 57, make check-skew       estimate
+   Port-register spread, FF                43.8 ps                run 57, make check-skew       estimate
+   link_data[0] clock-to-output, SS        610.4 ps               run 57, block read-back       estimate
+   Setup slack, func mode, SS              +20.5 ps               run 57, sign-off              estimate
+   Hold slack, both modes, FF              +8.1 ps                run 57, sign-off              estimate
+   Hold slack, both modes, SS              +33.0 ps               run 57, sign-off              estimate
+   Static IR drop, VDD                     2.65%                  run 57, sign-off              estimate
+   Static IR drop, VSS                     2.75%                  run 57, sign-off              estimate
    ======================================  =====================  ============================  ==========
 
-The clock-to-output figure is that of the smallest load in the views,
-written by the hand-off step with its load fix on run 48's database. The
-ECO figure is the flow's own estimate before its route, which did not
-finish in run 55.
+The clock-to-output figure is the block's own with 4 fF on the port, from
+the read-back of run 57's views, whose SS model gives within 0.4 ps of it.
 
 3. Pins
 =======
@@ -165,10 +162,10 @@ The sign-off tool's notes on closing (``signoff help closing``) report
 hold inside a block 4 to 6 ps worse in flat timing at a top than in the
 block alone. The flow repairs hold in both modes to 12 ps at the clock
 tree and global route stages and to 8 ps at the ECO, on the extracted
-parasitics, so that the block leaves at least 6 ps at sign-off. Run 55's
-database before the ECO misses by 3.5 ps at FF (section 2), so the top
-must run flat timing through the block, in both modes at SS and FF,
-before it relies on the block's hold. The timing models give only the
+parasitics, so that the block leaves at least 6 ps at sign-off. Run 57
+leaves +8.1 ps at FF and +33.0 ps at SS in both modes (section 2). The
+top must still run flat timing through the block, in both modes at SS
+and FF, before it relies on the block's hold. The timing models give only the
 late clock-to-output, so hold at the block's outputs can be judged at the
 top only with flat timing.
 

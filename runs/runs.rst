@@ -75,6 +75,7 @@ estimate. Area is the Liberty area of cells, taps and macros.
    54   one ECO round      d7d4a99  stopped      +3.0    --      +8.1     --        --     --          clock_stage.rst
    55   clean rebuild      c371907  sign-off     +22.5   0       -3.5     0         0      20,189      runs.rst
    56   clean rebuild      9c977fd  ECO route    +35.7   0       +2.9     0         0      --          runs.rst
+   57   clean rebuild      5d58719  sign-off     +20.5   0       +8.1     0         0      20,181      runs.rst
    ===  =================  =======  ===========  ======  ======  =======  ========  =====  ==========  ==========================
 
 Run 1 counted 41,894 cells at synthesis with SLOTS at 128, the top of the
@@ -161,7 +162,8 @@ from a clean clone (section 4), judged on its final database before the
 ECO, whose route was stopped. Run 56 is ``make signoff`` at 12 threads from a clean clone
 (section 5), whose ECO stage stopped on a script fault after its route had
 reached 0 violations. Its row holds the final database's figures as the
-flow reports them.
+flow reports them. Run 57 is ``make signoff`` at 12 threads from an empty build
+folder (section 6), with sign-off's figures on its ECO database.
 
 2. RTL freeze
 =============
@@ -546,4 +548,122 @@ not changed, since the change would rebuild that stage.
 ``make signoff`` was then started again in the same clone at commit
 5d58719, expecting it to redo only the ECO. Its full-flow target empties
 the build folder first, so it rebuilt every stage from clean, as run 57.
+
+6. Make signoff through the ECO
+===============================
+
+Run 57 is ``make signoff THREADS=12`` at commit 5d58719 with an empty
+build folder, started at 02:02 UTC. Every stage through the final
+database gave the figures of run 56, as a fixed thread count should. The
+detailed route took longer (5,230 s) because a CI run of 954 s shared the
+machine during its first pass. The stage times are listed below.
+
+.. table:: Stage times of run 57
+
+   ======================  ==========  ===========================================
+   Stage                   Time        Result
+   ======================  ==========  ===========================================
+   Kit copy                6 s         --
+   Synthesis               77 s        --
+   Floorplan and grid      105 s       --
+   Global placement        229 s       --
+   Placement               106 s       --
+   Scan stitching          91 s        16 chains
+   Clock tree              447 s       +2.2 ps setup, -3.1 ps hold at FF
+   Global route            394 s       +13.5 ps setup, +11.5 ps hold at FF, no overflow
+   Detailed route          5,230 s     0 violations
+   Finish                  212 s       +35.7 ps setup, +2.9 ps hold at FF
+   ECO                     2,050 s     +35.6 ps setup, +8.1 ps hold at FF, 0 violations
+   ECO GDS                 17 s        --
+   ======================  ==========  ===========================================
+
+The ECO stage took the non-default rule off 335 nets, repaired 32 cells
+with 30 hold buffers, and routed 64 nets again. Its route's first pass
+left 28 violations and its second none, in 1,706 s with the database read
+and the passes over the whole die. Extracted again, the stage's own
+figures were setup +35.6 ps at SS, hold +8.1 ps at FF and +24.9 ps at SS,
+and no slew or capacitance violation.
+
+.. code-block:: text
+
+   attempt 1 rules taken off                   335
+   router violations                             0
+   detailed route                             1706 s
+   setup WNS at ss after                      35.6 ps
+   hold WNS at ff after                        8.1 ps
+   slew violations after                         0
+
+The final database holds 57,211 instances: 51,009 standard cells (1,830
+clock buffers, 160 clock gates and 10,754 timing repair buffers among
+them), 6,186 taps and 16 macros. The standard cells' area is 8,764.8 um2
+against run 55's 8,773.2 um2.
+
+The verdict step ran ``signoff run`` at 12 threads (2,659 s for its
+longest check) and the project's checks. Sign-off gave SIGNOFF FAIL with
+26 checks passed.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 523 s
+           fail pending/slew/*: nothing fails under the pending row d2d_tx:electrical:slew/*: remove the row
+   FAIL  slack        48 of 49 items passed, 525 s
+           fail pending/hold/*/FF: nothing fails under the pending row d2d_tx:slack:hold/*/FF: remove the row
+   OPEN  clocks       14 of 16 items passed, 2659 s
+           fail slew/func/TT: 69.793 ps (at most 60), u_buffer.g_lane[14].address[6]_reg/CLK; 3 of 12639 pins over
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL d2d_tx (not signed off): 26 passed; failed: slack, electrical; open: clocks
+
+The two failures are pending rows of commit 5d58719 under which nothing
+failed any more, since the ECO had repaired hold at FF and every slew
+pin. Commit aca1349 removed them, and ``signoff run --release`` ran at
+that commit on the same build folder at 6 threads, beside the verdict
+step. It passed every check but the clock-pin slew, which a release
+counts as failed although its row is pending.
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 686 s
+   PASS  electrical   13 of 13 items passed, 678 s
+   FAIL  clocks       14 of 16 items passed, 2659 s
+   SIGNOFF FAIL d2d_tx (not signed off): 28 passed; failed: clocks
+
+The three clock pins over 60 ps at TT are registers of buffer lane 14,
+against 22 port-register pins in run 55. They were not traced to their
+buffer and net in this work. Setup at SS was +20.5 ps in func mode and
++396.0 ps in shift mode, and hold +8.1 ps at FF and +33.0 ps at SS in
+both modes, so the 6 ps that a top's flat timing needs is left at both
+corners. The static IR drop was 2.65% on VDD and 2.75% on VSS, the power
+106.87 mW, the standard cells' area 8,764.9 um2 and the wire length
+551,501 um, all within 2% of run 55's record. DRC, LVS and routing
+passed with 0 violations.
+
+Of the project's checks, utilization (48.8% at the final stage, reported
+only) and SLVT share (9.0%) passed, and the port-register check failed.
+The port registers' mean insertion at SS was 319.9 ps against 300 ps and
+their spread 63.1 ps at SS and 43.8 ps at FF against 30 ps. The clock
+tree stage had estimated 27.7 ps of spread on this placement, and after
+routing the group means ranged from 296.2 ps (u_egress.g_lane[7]) to
+333.9 ps (u_egress.g_lane[3]), so the balance built on estimated
+parasitics did not survive the route.
+
+.. table:: Sign-off figures of runs 55 and 57
+
+   ============================  ==============  ==============
+   Figure                        Run 55          Run 57
+   ============================  ==============  ==============
+   Setup slack, worst            +22.5 ps        +20.5 ps
+   Hold slack, worst             -3.5 ps         +8.1 ps
+   Slew pins over the limit      37              0
+   Clock-pin slew at TT          72.4 ps         69.8 ps
+   Cell area                     8,773.2 um2     8,764.9 um2
+   Wire length                   550,960 um      551,501 um
+   Power                         106.69 mW       106.87 mW
+   Static IR drop, VSS           2.66%           2.75%
+   Port-register spread at SS    79.1 ps         63.1 ps
+   Insertion at SS               323.0 ps        319.9 ps
+   Checks passed                 23              26
+   ============================  ==============  ==============
+
+Run 55's figures are those of its final database before the ECO, and run
+57's those of its ECO database.
 
