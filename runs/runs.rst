@@ -638,7 +638,9 @@ corners. The static IR drop was 2.65% on VDD and 2.75% on VSS, the power
 passed with 0 violations.
 
 Of the project's checks, utilization (48.8% at the final stage, reported
-only) and SLVT share (9.0%) passed, and the port-register check failed.
+only), SLVT share (9.0%), scan shift (16 of 16 chains) and the four-state
+check passed, and the port-register check failed. ``make signoff`` ended
+with exit code 2 after 12,553 s, on the sign-off verdict and that check.
 The port registers' mean insertion at SS was 319.9 ps against 300 ps and
 their spread 63.1 ps at SS and 43.8 ps at FF against 30 ps. The clock
 tree stage had estimated 27.7 ps of spread on this placement, and after
