@@ -77,40 +77,72 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # A few sinks lie far from the rest of their leaf cluster, and their clock
-# pins saw up to 126 ps of slew at ss. The far sinks of each such net get a
-# buffer of their own at their centre.
-set slew_limit_ps 60.0
+# pins saw up to 126 ps of slew at ss. The far sinks of each such net get
+# a buffer of their own, one for each group of them within 20 um, at the
+# group's centre. One buffer at the centre of all the far sinks of a net
+# left some of them 70 um away with 65 ps (run 58, step c1).
+#
+# The estimate here reads low for a long leaf wire: in run 57 the routed
+# slew at tt came to at most 1.23 times this stage's estimate at ss over the
+# register clock pins, and three register pins that this stage put at
+# 56.9 ps, 80 um from their leaf buffer, routed to 69.8 ps against the 60 ps
+# limit. Register clock pins are therefore split from 48 ps on (60 / 1.25).
+# The lane gates' clock pins keep 60 ps: a buffer ahead of a gate adds its
+# delay to the gate's whole group, which the port group passes below
+# balance, and sign-off's clock pin slew counts register pins only.
+set slew_limit_ps 48.0
+set gate_slew_limit_ps 60.0
+set far_group_um 20.0
 proc split_far_sinks {} {
-    global block clock_buffer slew_limit_ps
+    global block clock_buffer slew_limit_ps gate_slew_limit_ps far_group_um
     set far [dict create]
     foreach inst [$block getInsts] {
-        if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(SDF|DFF|ICG)} $master]} continue
+        set limit [expr {[string match ICG* $master] ? $gate_slew_limit_ps : $slew_limit_ps}]
         set iterm [$inst findITerm CLK]
-        if {[get_property [get_pins [$inst getName]/CLK] slew_max] > $slew_limit_ps} {
+        if {[get_property [get_pins [$inst getName]/CLK] slew_max] > $limit} {
             dict lappend far [[$iterm getNet] getName] $iterm
         }
     }
+    set reach [ord::microns_to_dbu $far_group_um]
+    set inserted 0
     dict for {name iterms} $far {
-        set xs {}
-        set ys {}
-        foreach iterm $iterms {
-            set box [$iterm getBBox]
-            lappend xs [$box xCenter]
-            lappend ys [$box yCenter]
+        while {[llength $iterms]} {
+            set seed [[lindex $iterms 0] getBBox]
+            set group {}
+            set rest {}
+            foreach iterm $iterms {
+                set box [$iterm getBBox]
+                if {abs([$box xCenter] - [$seed xCenter]) + abs([$box yCenter] - [$seed yCenter]) <= $reach} {
+                    lappend group $iterm
+                } else {
+                    lappend rest $iterm
+                }
+            }
+            set iterms $rest
+            set xs {}
+            set ys {}
+            foreach iterm $group {
+                set box [$iterm getBBox]
+                lappend xs [$box xCenter]
+                lappend ys [$box yCenter]
+            }
+            set x [um [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+            set y [um [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+            set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/CLK}]
+            # insert_buffer appends a number to the names it is given.
+            set buffer [insert_buffer -buffer_cell $clock_buffer -net [get_nets $name] -load_pins $pins \
+                -location [list $x $y] -buffer_name clkbuf_far_ -net_name clknet_far_]
+            [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+            incr inserted
         }
-        set x [um [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
-        set y [um [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-        set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}]
-        # insert_buffer appends a number to the names it is given.
-        set buffer [insert_buffer -buffer_cell $clock_buffer -net [get_nets $name] -load_pins $pins \
-            -location [list $x $y] -buffer_name clkbuf_far_ -net_name clknet_far_]
-        [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
     }
     estimate_parasitics -placement
-    return [dict size $far]
+    return [list [dict size $far] $inserted]
 }
-set index [split_far_sinks]
-puts "clock pin slew: $index nets split for sinks over $slew_limit_ps ps"
+lassign [split_far_sinks] nets inserted
+puts "clock pin slew: $nets nets split by $inserted buffers for sinks over $slew_limit_ps ps (gates $gate_slew_limit_ps ps)"
 
 # ----------------------------------------------------------------------------
 # Clock taps
@@ -488,7 +520,8 @@ foreach pass {1 2 3 4 5 6 7} {
     estimate_parasitics -placement
     measure_port_groups $pass
     if {$pass == 5} {
-        puts "clock pin slew: [split_far_sinks] nets split after the port groups"
+        lassign [split_far_sinks] nets inserted
+        puts "clock pin slew: $nets nets split by $inserted buffers after the port groups"
         measure_port_groups "5, split"
     }
 }

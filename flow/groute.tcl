@@ -50,8 +50,11 @@ proc overflow {log} {
     return $total
 }
 
-tee -variable route_log {global_route -allow_congestion -congestion_iterations 30 -verbose \
-    -congestion_report_file $reports/5_1_congestion.rpt}
+# tee expands its command as a list without substitution, so the command is
+# built as a list here; in braces the report went to a file literally named
+# "$reports/5_1_congestion.rpt".
+tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 -verbose \
+    -congestion_report_file $reports/5_1_congestion.rpt]
 
 # Congestion heat map over the placed cells, nets hidden.
 save_image -width 1600 \
@@ -83,8 +86,8 @@ repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 detailed_placement
-tee -variable route_log {global_route -end_incremental -verbose \
-    -congestion_report_file $reports/5_1_congestion_repair.rpt}
+tee -variable route_log [list global_route -end_incremental -verbose \
+    -congestion_report_file $reports/5_1_congestion_repair.rpt]
 if {[overflow $route_log] > 0} {
     write_db $build/5_1_grt_failed.odb
     puts stderr "repair left [overflow $route_log] overflow in global route"
