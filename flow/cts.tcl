@@ -82,6 +82,14 @@ estimate_parasitics -placement
 # group's centre. One buffer at the centre of all the far sinks of a net
 # left some of them 70 um away with 65 ps (run 58, step c1).
 #
+# Where the net's driver is a tree buffer, the new buffer is its clone,
+# driven from the same net, so that the far sinks keep their level of the
+# tree. A buffer inserted below the leaf put one port register 42 ps after
+# the rest of its group after routing in run 57 (358.5 ps against 307.4 to
+# 320.3 ps), which set that run's port-register spread. Behind a clock gate
+# or a port group's own buffer, whose input is not the tree's to share, the
+# buffer is inserted below as before.
+#
 # The estimate here reads low for a long leaf wire: in run 57 the routed
 # slew at tt came to at most 1.23 times this stage's estimate at ss over the
 # register clock pins, and three register pins that this stage put at
@@ -93,8 +101,9 @@ estimate_parasitics -placement
 set slew_limit_ps 48.0
 set gate_slew_limit_ps 60.0
 set far_group_um 20.0
+set clones 0
 proc split_far_sinks {} {
-    global block clock_buffer slew_limit_ps gate_slew_limit_ps far_group_um
+    global block clock_buffer slew_limit_ps gate_slew_limit_ps far_group_um clones
     set far [dict create]
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -107,7 +116,11 @@ proc split_far_sinks {} {
     }
     set reach [ord::microns_to_dbu $far_group_um]
     set inserted 0
+    set cloned 0
     dict for {name iterms} $far {
+        set driver [[[$block findNet $name] getFirstOutput] getInst]
+        set clonable [expr {[string match BUF* [[$driver getMaster] getName]] \
+            && ![regexp {^clkbuf_port_\d+$} [$driver getName]]}]
         while {[llength $iterms]} {
             set seed [[lindex $iterms 0] getBBox]
             set group {}
@@ -128,21 +141,38 @@ proc split_far_sinks {} {
                 lappend xs [$box xCenter]
                 lappend ys [$box yCenter]
             }
-            set x [um [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
-            set y [um [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-            set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/CLK}]
-            # insert_buffer appends a number to the names it is given.
-            set buffer [insert_buffer -buffer_cell $clock_buffer -net [get_nets $name] -load_pins $pins \
-                -location [list $x $y] -buffer_name clkbuf_far_ -net_name clknet_far_]
-            [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
-            incr inserted
+            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            if {$clonable} {
+                set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_clone_$clones]
+                set net [odb::dbNet_create $block clknet_clone_$clones]
+                incr clones
+                $net setSigType CLOCK
+                [$clone findITerm Y] connect $net
+                [$clone findITerm A] connect [[$driver findITerm A] getNet]
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                $clone setLocation $x $y
+                $clone setPlacementStatus PLACED
+                $clone setSourceType TIMING
+                incr cloned
+            } else {
+                set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/CLK}]
+                # insert_buffer appends a number to the names it is given.
+                set buffer [insert_buffer -buffer_cell $clock_buffer -net [get_nets $name] -load_pins $pins \
+                    -location [list [um $x] [um $y]] -buffer_name clkbuf_far_ -net_name clknet_far_]
+                [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+                incr inserted
+            }
         }
     }
     estimate_parasitics -placement
-    return [list [dict size $far] $inserted]
+    return [list [dict size $far] $cloned $inserted]
 }
-lassign [split_far_sinks] nets inserted
-puts "clock pin slew: $nets nets split by $inserted buffers for sinks over $slew_limit_ps ps (gates $gate_slew_limit_ps ps)"
+lassign [split_far_sinks] nets cloned inserted
+puts "clock pin slew: $nets nets split, $cloned leaf buffers cloned and $inserted inserted below, for register pins over $slew_limit_ps ps and gate pins over $gate_slew_limit_ps ps"
 
 # ----------------------------------------------------------------------------
 # Clock taps
@@ -520,8 +550,8 @@ foreach pass {1 2 3 4 5 6 7} {
     estimate_parasitics -placement
     measure_port_groups $pass
     if {$pass == 5} {
-        lassign [split_far_sinks] nets inserted
-        puts "clock pin slew: $nets nets split by $inserted buffers after the port groups"
+        lassign [split_far_sinks] nets cloned inserted
+        puts "clock pin slew: $nets nets split after the port groups, $cloned cloned and $inserted inserted"
         measure_port_groups "5, split"
     }
 }
