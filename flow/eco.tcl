@@ -58,10 +58,16 @@ global_route -start_incremental
 # Sizing and Vt swaps come ahead of new buffers, which need new sites and
 # wires. Hold is repaired with margin for the flat timing of the top, which
 # reads block hold 4 to 6 ps worse than the block alone.
+# Hold repair keeps the stages' setup margin: without it, run 58 put a
+# 115 ps HB4xp67 behind u_coalescer.msg_seq[3]_reg on its path to
+# u_replay.rd_addr[1]_reg, leaving +7.1 ps of setup after repair and
+# -3.7 ps once the ECO had been routed and extracted. With the margin, the same
+# repair on run 58's final database left +15.9 ps of setup and the same
+# +8.0 ps of hold at FF (run 59, repair step).
 set eco_hold_margin_ps 8
 repair_design
 repair_timing -setup -setup_margin 0 -sequence "vt_swap,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $eco_hold_margin_ps
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $setup_margin_ps
 summary $file "after repair"
 
 # Unchanged cells are locked, so that legalization moves only new and
