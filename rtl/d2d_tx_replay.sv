@@ -97,30 +97,36 @@ module d2d_tx_replay #(
   // ==========================================================================
 
   // A NAK for the stack of the next flit, or any NAK while idle, is looked
-  // up straight from the acknowledgment register. This sets the latency on
-  // an idle pipeline and lets a restart follow the current flit directly.
+  // up straight from the acknowledgment register, beside the lookup of the
+  // key. This sets the latency on an idle pipeline and lets a restart follow
+  // the current flit directly. The window check comes late, so both lookups
+  // run in parallel and its result only selects the read address.
   logic             lookup_msg;
-  logic             lookup_stack;
-  logic [7:0]       lookup_seq;
   logic [7:0]       msg_resume;
-  logic [SLOTS-1:0] match;
-  logic [6:0]       match_slot;
+  logic [SLOTS-1:0] match_key;
+  logic [SLOTS-1:0] match_msg;
+  logic [6:0]       key_slot;
+  logic [6:0]       msg_slot;
 
-  assign msg_resume   = msg_seq + 8'd1;
-  assign lookup_msg   = idle || (msg_nak && msg_stack == key.stack_number);
-  assign lookup_stack = lookup_msg ? msg_stack : key.stack_number;
-  assign lookup_seq   = lookup_msg ? msg_resume : key.seq;
+  assign msg_resume = msg_seq + 8'd1;
+  assign lookup_msg = idle || (msg_nak && msg_stack == key.stack_number);
 
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++)
-      match[slot] = tag_valid[slot] && (tag_stack[slot] == lookup_stack)
-                    && (tag_seq[slot] == lookup_seq);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      match_key[slot] = tag_valid[slot] && (tag_stack[slot] == key.stack_number)
+                        && (tag_seq[slot] == key.seq);
+      match_msg[slot] = tag_valid[slot] && (tag_stack[slot] == msg_stack)
+                        && (tag_seq[slot] == msg_resume);
+    end
   end
 
   always_comb begin
-    match_slot = '0;
-    for (int slot = 0; slot < SLOTS; slot++)
-      match_slot = match_slot | (match[slot] ? 7'(slot) : 7'd0);
+    key_slot = '0;
+    msg_slot = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      key_slot = key_slot | (match_key[slot] ? 7'(slot) : 7'd0);
+      msg_slot = msg_slot | (match_msg[slot] ? 7'(slot) : 7'd0);
+    end
   end
 
   // ==========================================================================
@@ -135,8 +141,11 @@ module d2d_tx_replay #(
   logic issue_msg;
   logic finish;
 
+  // A NAK that the window check drops (neither accepted nor cancelling)
+  // leaves the read of the key to go ahead at the same boundary.
   assign boundary  = !second_due && !beat_valid;
-  assign issue_key = boundary && key.valid && !lookup_msg;
+  assign issue_key = boundary && key.valid
+                     && !(lookup_msg && (nak_accept || nak_cancel));
   assign issue_msg = boundary && lookup_msg && nak_accept;
   assign finish    = state.active && !key.valid;
 
@@ -284,8 +293,10 @@ module d2d_tx_replay #(
 
     if (second_due)
       rd_addr <= {rd_addr[7:1], 1'b1};
+    else if (issue_msg)
+      rd_addr <= {msg_slot, 1'b0};
     else
-      rd_addr <= {match_slot, 1'b0};
+      rd_addr <= {key_slot, 1'b0};
   end
 
   // ==========================================================================
@@ -299,7 +310,9 @@ module d2d_tx_replay #(
 
   // Every flit that a replay reads is held in exactly one slot
   always_ff @(posedge clk)
-    if (core_rst_n && (issue_key || issue_msg))
-      assert ((match != '0) && ((match & (match - 1'b1)) == '0));
+    if (core_rst_n && issue_key)
+      assert ((match_key != '0) && ((match_key & (match_key - 1'b1)) == '0));
+    else if (core_rst_n && issue_msg)
+      assert ((match_msg != '0) && ((match_msg & (match_msg - 1'b1)) == '0));
 
 endmodule
