@@ -186,8 +186,10 @@ listed below.
    ========  ========  ==========================  =============================================
 
 The minimum length of rst_n is 2 x SLOTS + 4 clk cycles at SLOTS = 128. It
-covers the longest link round trip that keeps full rate, so every
-acknowledgment in flight arrives while the block ignores ack_*. rst_n must
+covers every link round trip below 2 x SLOTS cycles, so every
+acknowledgment in flight arrives while the block ignores ack_*. A link
+whose round trip is 2 x SLOTS cycles or longer needs rst_n at least that
+round trip plus 5 clk cycles. rst_n must
 be asserted together with the reset of the receive half, the far receiver
 and both protocol layers, which withdraw valid, drop any part-sent flit and
 their credits, and start again once the block grants credits. The two

@@ -163,7 +163,8 @@ sX_credit gives the number of credits returned to stack X in the current
 cycle, and is 0 in cycles that return none. The stack adds the value at each
 rising edge. A credit shown in the cycle that ends at edge E counts from E,
 so a first half whose valid is sampled at E is judged on the balance
-without it.
+without it. Credits of flits that an acknowledgment taken at edge N frees
+at once count from edge N+6.
 
 After a core reset, the first configuration image that the core receives
 with CTRL.ENABLE set grants each stack its allotment from the ALLOT register
@@ -202,7 +203,7 @@ flit boundary:
    other stack is granted, becomes current, and the count is set to 1.
 #. If only one stack is eligible, it is granted. If it is not the current
    stack it becomes current and the count is set to 1; otherwise the count
-   increases by one, up to its weight.
+   increases by one if it is below the weight, and is left unchanged if not.
 
 With both stacks eligible at every boundary from a core reset, the link
 therefore carries WEIGHT_A flits of A, then WEIGHT_B flits of B, and so on.
@@ -226,7 +227,11 @@ are listed below.
 A granted flit is sent whole: its second half follows its first half on the
 link in the next cycle. A new flit can start in the cycle after the second
 half of the previous one, so the link carries one beat per cycle while
-either stack has flits waiting.
+either stack has flits waiting. A stack that sends a flit every c cycles
+keeps that rate while the link round trip, from the edge that drives a
+first half on link_data to the edge that takes its acknowledgment, is at
+most c x ALLOT_X - 12 cycles (2 x SLOTS - 12 for both stacks at the reset
+allotments).
 
 5.4 Link port
 -------------
@@ -272,12 +277,17 @@ flit starts. Flits that were started before the NAK was sampled are
 completed and sent first, and are included in the replay if the NAK names
 them. A flit counts as started at the edge that loads its first half into
 the arbiter register, three edges before it leaves on the link port, so a
-flit that starts at the edge that takes the NAK is completed too.
+flit that starts at the edge that takes the NAK is completed too. A
+replayed flit counts as started three edges before its first half leaves
+on the link port.
 
 The first replayed beat leaves on the link port at most 6 rising edges
 after the edge that takes the NAK at the ack port. This is the replay
 latency. On an idle pipeline it is 4, and in back-to-back traffic it is 5
-or 6 depending on the flit phase.
+or 6 depending on the flit phase. The latency bound also holds for the
+first beat of a restarted replay. After a replay's last beat the link can
+be idle for up to two cycles before a new flit, and for up to one before a
+replay that waited behind it.
 
 A NAK for stack X taken at edge N holds the acknowledgments of X from N
 until the end of X's replay. Acknowledgments for X taken in that time are
@@ -385,7 +395,8 @@ second half of flit LS_X.
      - Second NAK for X while X's replay waits for the last admitted beat to
        be written, before its first read
      - The second NAK replaces the first, and the replay starts from its
-       sequence plus one. REPLAYS counts one replay.
+       sequence plus one. REPLAYS counts one replay. A second NAK naming
+       LS_X cancels the replay, and REPLAYS does not count it.
    * - 14
      - NAK for Y, with s before LS_Y, while X's replay runs
      - Y's replay waits and starts after X's replay ends, restarts
@@ -580,17 +591,17 @@ The registers are listed below by byte offset.
 
 .. table:: Register map
 
-   ======  =======  ======  ===========  ======================================================
+   ======  =======  ======  ===========  ======================================================================================
    Offset  Name     Access  Reset        Fields
-   ======  =======  ======  ===========  ======================================================
+   ======  =======  ======  ===========  ======================================================================================
    0x000   CTRL     RW      0x00000000   [0] ENABLE: start new flits
    0x004   WEIGHT   RW      0x00000101   [7:0] WEIGHT_A, [15:8] WEIGHT_B
    0x008   ALLOT    RW      SLOTS/2 x2   [7:0] ALLOT_A, [15:8] ALLOT_B (0x00004040 at 128)
    0x010   STATUS   RO      0x00000000   See below
-   0x014   FLITS    RO      0x00000000   [15:0] flits started for A, [31:16] for B (mod 65536)
+   0x014   FLITS    RO      0x00000000   [15:0] new flits started for A, [31:16] for B (replayed flits not counted, mod 65536)
    0x018   REPLAYS  RO      0x00000000   [15:0] replays started, restarts included (mod 65536)
    0x01C   PARAM    RO      SLOTS        [7:0] SLOTS
-   ======  =======  ======  ===========  ======================================================
+   ======  =======  ======  ===========  ======================================================================================
 
 The STATUS bits are listed below. The error bits stay set until a core
 reset.
@@ -650,9 +661,11 @@ STATUS, FLITS and REPLAYS show the cleared values from the first snapshot
 after the reset (case 34).
 
 The minimum length of rst_n is 2 x SLOTS + 4 clk cycles (260 at SLOTS =
-128). It covers the longest link round trip that keeps full rate, so every
+128). It covers every link round trip below 2 x SLOTS cycles, so every
 message sent before the reset arrives while ack_* is ignored, and it covers
-the synchroniser stages in both domains.
+the synchroniser stages in both domains. A link whose round trip is
+2 x SLOTS cycles or longer needs rst_n at least that round trip plus 5 clk
+cycles.
 
 8.2 APB reset (presetn)
 -----------------------
@@ -662,7 +675,9 @@ and pslverr are low, so no APB transfer completes. pready falls as soon as
 presetn falls. An access that starts in that time is held with pready low.
 pready is a flop output, so it rises one pclk cycle after the domain leaves
 reset, and the held access completes at the fourth rising edge of pclk after
-presetn rises.
+presetn rises. An access in progress when presetn falls is held in the
+same way. A write takes effect when it completes, and a read returns the
+value after the reset.
 
 The reset returns CTRL, WEIGHT and ALLOT to their reset values and clears
 the snapshot of STATUS, FLITS and REPLAYS in the APB domain (case 36). The

@@ -130,9 +130,12 @@ and the accepted range is 96 to 128. It scales the tags, the free list, the
 acknowledgment compares and the freed-count adders. The macros stay at 256
 words for any SLOTS. A slot is taken at a first half and freed when the
 acknowledgment that covers the flit arrives. One flit starts every second
-cycle at full rate, so SLOTS slots cover 2 x SLOTS cycles, and full rate
-holds while the link round trip stays under 2 x SLOTS cycles. Section 12
-sets the value.
+cycle at full rate, so SLOTS slots cover a credit loop of 2 x SLOTS cycles,
+and full rate holds while that loop stays under 2 x SLOTS cycles. Of the
+loop, 12 cycles lie in the block and the stack: 5 from the stack port to
+the link, 6 from the acknowledgment to the credit, and the edge at which
+the credit counts. Section 12 sets the value and gives the link round trip
+at the ports that keeps full rate.
 
 2. Data path
 ============
@@ -414,14 +417,15 @@ given in the interface datasheet, section 8.
 rst_n is part of a link reset, in which the receive half, the far receiver
 and both protocol layers restart (design review C3). Its length must cover
 every acknowledgment that was in flight when it was asserted, since ack_* is
-ignored only while the core is in reset. The terms are listed below.
+ignored only while the core is in reset. It covers every link round trip
+below 2 x SLOTS cycles. The terms are listed below.
 
 .. table:: Terms of the minimum length of rst_n
 
    ==================================================  ======================
    Term                                                clk cycles
    ==================================================  ======================
-   Longest round trip that keeps full rate             2 x SLOTS - 1
+   Longest link round trip covered                     2 x SLOTS - 1
    Assertion between two edges                         1
    Core reset seen in the pclk domain (3 pclk cycles)  33, within the above
    Synchronous resets and the clk side of handshakes   1, within the above
@@ -777,10 +781,10 @@ in runs/. The figures that depend on SLOTS are given below.
 .. table:: Figures that follow SLOTS
 
    =====  ======================================  ================  ============
-   SLOTS  Longest round trip at full rate         Minimum rst_n     ALLOT reset
+   SLOTS  Link round trip at full rate, at ports  Minimum rst_n     ALLOT reset
    =====  ======================================  ================  ============
-   96     191 clk cycles (174 ns)                 196 clk cycles    48 each
-   128    255 clk cycles (232 ns)                 260 clk cycles    64 each
+   96     180 clk cycles (164 ns)                 196 clk cycles    48 each
+   128    244 clk cycles (222 ns)                 260 clk cycles    64 each
    =====  ======================================  ================  ============
 
 13. Verification
