@@ -72,9 +72,18 @@ module d2d_tx_tb_link (
   longint measure_edge [2];
   int     measure_kind [2];    // 0 mixed, 1 idle, 2 back to back
   int     measure_phase [2];
+  bit     measure_exact [2];   // no replayed beat near the NAK, so the latency table applies
   int     replay_worst;
   int     replay_worst_kind [3];
   int     replay_phase_seen [3];   // back-to-back samples by link beat at the NAK
+
+  // Replay pacing
+  longint nak_edge;            // last NAK in the window, either stack
+  longint replayed_edge;       // last replayed first half
+  bit     follows_replay;      // the flit before was a replayed one
+  longint follow_edge;
+  int     follow_stack;
+  int     follow_index;
 
   // Ingress latency
   int     ingress_worst;
@@ -148,6 +157,9 @@ module d2d_tx_tb_link (
     replay_starts   = 0;
     replay_restarts = 0;
     in_flit         = 1'b0;
+    nak_edge        = -100;
+    replayed_edge   = -100;
+    follows_replay  = 1'b0;
     arb_current     = 0;
     arb_count       = 0;
     for (int slot = 0; slot < 16; slot++)
@@ -240,26 +252,49 @@ module d2d_tx_tb_link (
                        stack, index));
     end
 
-    // Replay latency
+    // Replay latency. The beat that the arbiter register held at the NAK
+    // leaves three edges later, which gives the row of the latency table.
     if (measuring[stack]) begin
       int latency;
-      latency = int'(when - measure_edge[stack]);
+      int held;
+      int expected;
+      latency  = int'(when - measure_edge[stack]);
+      held     = beat_kind[slot(measure_edge[stack] + 3)];
+      expected = (held == 1) ? 6 : ((held == 2) ? 5 : 4);
       measuring[stack] = 1'b0;
       if (latency > replay_worst)
         replay_worst = latency;
       if (latency > replay_worst_kind[measure_kind[stack]])
         replay_worst_kind[measure_kind[stack]] = latency;
+      if (measure_kind[stack] == 2)
+        replay_phase_seen[measure_phase[stack]]++;
       if (latency > 6)
         fail($sformatf("link: replay latency %0d for stack %0d, bound 6", latency, stack));
-      if (measure_kind[stack] == 1 && latency != 4)
+      else if (measure_exact[stack] && latency != expected)
+        fail($sformatf("link: replay latency %0d for stack %0d with %s in the arbiter register, expected %0d",
+                       latency, stack, (held == 1) ? "a first half" :
+                       ((held == 2) ? "a second half" : "nothing"), expected));
+      else if (measure_kind[stack] == 1 && latency != 4)
         fail($sformatf("link: replay latency %0d on an idle pipeline, expected 4", latency));
-      if (measure_kind[stack] == 2) begin
-        replay_phase_seen[measure_phase[stack]]++;
-        if (latency < 5)
-          fail($sformatf("link: replay latency %0d in back-to-back traffic, expected 5 or 6",
-                         latency));
-      end
+      else if (measure_kind[stack] == 2 && latency < 5)
+        fail($sformatf("link: replay latency %0d in back-to-back traffic, expected 5 or 6",
+                       latency));
     end
+
+    // Replayed flits, within a replay and from one replay to the one that
+    // waited behind it, follow with no idle cycle. A NAK in the window may
+    // restart or start a replay with its own latency, so flits within eight
+    // edges of one are not judged.
+    if (index <= hi[stack]) begin
+      if (follows_replay && when != follow_edge + 2 && when - nak_edge > 8)
+        fail($sformatf("link: replayed stack %0d flit %0d starts %0d edges after stack %0d flit %0d, expected 2",
+                       stack, index, when - follow_edge, follow_stack, follow_index));
+      replayed_edge = when;
+    end
+    follows_replay = (index <= hi[stack]);
+    follow_edge    = when;
+    follow_stack   = stack;
+    follow_index   = index;
 
     // Replays run in the order of their NAKs
     if (index <= hi[stack] && replaying[stack] && replay_order.size() > 0
@@ -399,6 +434,7 @@ module d2d_tx_tb_link (
       entry.stack  = stack[0];
       entry.clean  = !busy() && unresolved.size() == 0 && !measuring[0] && !measuring[1];
       unresolved.push_back(entry);
+      nak_edge       = when;
       blocked[stack] = 1'b1;
       measuring[stack] = 1'b0;
     end else if (!blocked[stack])
@@ -440,6 +476,7 @@ module d2d_tx_tb_link (
         measure_edge[stack]  = entry.when;
         measure_kind[stack]  = idle ? 1 : (full ? 2 : 0);
         measure_phase[stack] = beat_kind[slot(entry.when)];
+        measure_exact[stack] = (entry.when - replayed_edge > 8);
       end
     end else if (replaying[stack])
       release_stack(stack);

@@ -95,6 +95,48 @@
   // replay_latency: NAKs on an idle pipeline and in back-to-back traffic
   // ==========================================================================
 
+  // Stack A sends back to back and B is idle. NAK A is followed by an
+  // out-of-window NAK of A, which the block drops. The NAK is taken at two
+  // consecutive edges for both flit phases, and the dropped NAK is swept so
+  // that one step takes it at the boundary of the first replay read.
+  task automatic stale_nak_at_first_read();
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = 1; offset < 4; offset++) begin
+        int     a;
+        longint when;
+
+        stack_a.flit_limit = -1;
+        stack_a.load       = 100;
+        wait_cycles(20 + phase);
+        a    = link.hi[0] - 2;
+        when = cycle + 3;
+        send_at(when,          1'b1, 0, a);
+        send_at(when + offset, 1'b1, 0, a - 40);
+        stack_a.load = 0;
+        wait_quiet();
+        acknowledge_all();
+      end
+    end
+  endtask
+
+  // A replay of 24 flits on an idle pipeline, with an out-of-window NAK of
+  // A swept over two read boundaries. The replay must carry on without an
+  // idle cycle.
+  task automatic stale_nak_in_replay();
+    for (int delay = 6; delay < 10; delay++) begin
+      int     a;
+      longint when;
+
+      send_and_wait(0, 24);
+      a    = link.last_ack[0];
+      when = cycle + 3;
+      send_at(when,         1'b1, 0, a);
+      send_at(when + delay, 1'b1, 0, a - 40);
+      wait_quiet();
+      acknowledge_all();
+    end
+  endtask
+
   task automatic test_replay_latency();
     start_up();
     link.round_trip = 2 * slots - 64;
@@ -110,6 +152,10 @@
       wait_quiet();
     end
     acknowledge_all();
+
+    // Dropped NAKs at replay reads
+    stale_nak_at_first_read();
+    stale_nak_in_replay();
 
     // Back-to-back traffic, NAKs at both flit phases
     link.auto_ack = '{1'b1, 1'b1};
@@ -416,6 +462,7 @@
 
     restart_behind_waiting();
     stale_nak_behind_waiting();
+    stale_nak_at_waiting_start();
 
     drain();
     check_counters();

@@ -42,20 +42,12 @@
 
   // One flit of A starts on a quiet pipeline, with B2 unacknowledged. NAK A
   // and NAK B are taken while the arbiter register still holds the flit, so
-  // both wait with no replay running, and an out-of-window NAK of A at the
-  // next boundary holds the first read for a cycle. A's replay must still
-  // run first. The start of the flit is swept, so that one step takes NAK A
-  // while its first half is in the arbiter register.
-  //
-  // The stale NAK delays A's first replayed beat to 7 edges after NAK A,
-  // one more than the bound. A NAK of LS_A two edges ahead of NAK A keeps
-  // that latency out of the measurement, so that the run judges the order.
-  // +stale_latency leaves it out and shows the delay.
+  // both wait with no replay running, and an out-of-window NAK of A is taken
+  // at the next boundary. A's replay must run first and its first beat must
+  // leave within the replay latency. The start of the flit is swept, so that
+  // one step takes NAK A while its first half is in the arbiter register.
   task automatic stale_nak_behind_waiting();
-    bit measured;
-    measured = $test$plusargs("stale_latency");
-
-    for (int lead = 3; lead < 9; lead++) begin
+    for (int lead = 2; lead < 8; lead++) begin
       int     a;
       int     b;
       longint when;
@@ -64,15 +56,39 @@
       a = link.last_ack[0];
       b = link.last_ack[1];
 
-      // Without the NAK of LS_A the flit starts a cycle earlier
       when = cycle + 10;
-      step_to(when - lead + int'(measured));
+      step_to(when - lead);
       send_flits(0, 1);
-      if (!measured)
-        send_at(when, 1'b1, 0, a);
       send_at(when + 2, 1'b1, 0, a);
       send_at(when + 3, 1'b1, 1, b);
       send_at(when + 4, 1'b1, 0, a - 40);
+      wait_quiet();
+      acknowledge_all();
+    end
+  endtask
+
+  // ==========================================================================
+  // Replay of B behind A's, then a stale NAK of B
+  // ==========================================================================
+
+  // NAK A1 replays A2 to A6 and NAK B1 waits behind it. An out-of-window NAK
+  // of B is swept over the end of A's replay, so that one step takes it at
+  // the boundary at which B's first read is issued. B's replay must follow
+  // A's with no idle cycle.
+  task automatic stale_nak_at_waiting_start();
+    for (int delay = 6; delay < 14; delay++) begin
+      int     a;
+      int     b;
+      longint when;
+
+      a = link.last_ack[0];
+      b = link.last_ack[1];
+      send_both_and_wait(6, 6);
+
+      when = cycle + 3;
+      send_at(when,         1'b1, 0, a + 1);
+      send_at(when + 1,     1'b1, 1, b + 1);
+      send_at(when + delay, 1'b1, 1, b - 40);
       wait_quiet();
       acknowledge_all();
     end
