@@ -746,6 +746,14 @@ section 6 on purpose are listed below, with what they check beyond that.
      - acks
      - Messages behind LA_A, one past LS_A and far past LS_B. STATUS must
        show the error bit of each stack.
+   * - 9
+     - replay_latency, replay_end
+     - An out-of-window NAK of the stack of the next replay read, taken
+       1 to 13 edges after an in-window NAK: at the first read with the
+       arbiter register holding either half, inside a running replay of
+       24 flits, and at the first read of a replay that waited behind the
+       other stack. The first replayed beat must leave at the latency of
+       section 5.6 and the replayed flits must follow with no idle cycle.
    * - 10, 11
      - nak_restart
      - A second NAK of stack A 1 to 14 cycles after the first, naming the

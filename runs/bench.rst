@@ -48,33 +48,61 @@ rises, because pready is a flop output. A flit that starts at the edge that
 takes a NAK counts as started before the NAK and is completed.
 
 The directed sequences for the surviving mutants (section 3) found a second
-fault, which is open because the RTL is frozen. An out-of-window NAK for the
-stack of the next replay read, taken at the edge at which that read would
-start, holds the read for one cycle. The replay engine looks up a NAK for
-the stack of its next read at once, and that lookup (lookup_msg in
-d2d_tx_replay.sv) is not qualified by the window check, so the dropped NAK
-still keeps issue_key low. When NAK A is taken while the arbiter register
-holds a first half of A, the first replayed beat of A leaves 7 edges after
-NAK A, against the bound of 6 in the interface datasheet, section 5.6. The
-lines below are from ``+test=replay_end +stale_latency +trace``, run by hand
-on a Verilator build of the bench. NAK A (72) is taken with flit 73 in the
-arbiter register, NAK B follows, and the NAK of sequence 32 is outside A's
-window.
+fault. An out-of-window NAK for the stack of the next replay read, taken at
+the edge at which that read would be issued, held the read for one cycle.
+The replay engine looked up a NAK for the stack of its next read at once,
+and that lookup (lookup_msg in d2d_tx_replay.sv) was not qualified by the
+window check, so the dropped NAK kept issue_key low. When NAK A was taken
+while the arbiter register held a first half of A, the first replayed beat
+of A left 7 edges after NAK A, against the bound of 6 in the interface
+datasheet, section 5.6. Later reads of a replay were held the same way and
+left an idle cycle inside the replay. Commit 76681dd mends it: the key and
+the NAK are looked up in parallel, and the window result only selects the
+read address and blocks the read of the key when the NAK is accepted or
+cancels the replay.
+
+The bench now runs the failing cases by default (interface datasheet,
+section 9.1, case 9) and checks the exact latency of the specification's
+replay latency table where no replayed beat is near the NAK, and that
+replayed flits follow with no idle cycle, also from one replay to the one
+that waited behind it. That last rule is stricter than the datasheet's
+allowance of one idle cycle before a waiting replay, and it is not judged
+within eight edges of an in-window NAK. It held in every run made,
+including the random run with seeds 1 to 30. The lines below are from the
+bench with ``+trace`` on the replay engine of commit a0efce6, run by hand
+on a Verilator build.
 
 .. code-block:: text
 
-   trace 5595: NAK stack 0 sequence 72
-   trace 5596: NAK stack 1 sequence 66
-   trace 5597: NAK stack 0 sequence 32
-   trace 5598: link first half stack 0 sequence 73, expected flit 73
-   trace 5602: link first half stack 0 sequence 73, expected flit 73
-   ERROR at edge 5603: link: replay latency 7 for stack 0, bound 6
+   trace 795: NAK stack 0 sequence 59
+   trace 797: NAK stack 0 sequence 19
+   trace 802: link first half stack 0 sequence 60, expected flit 60
+   ERROR at edge 803: link: replay latency 7 for stack 0, bound 6
+   trace 938: NAK stack 0 sequence 79
+   trace 944: NAK stack 0 sequence 39
+   trace 946: link first half stack 0 sequence 82, expected flit 82
+   trace 949: link first half stack 0 sequence 83, expected flit 83
+   ERROR at edge 950: link: replayed stack 0 flit 83 starts 3 edges after stack 0 flit 82, expected 2
+   trace 6160: NAK stack 1 sequence 62
+   trace 6162: link first half stack 0 sequence 108, expected flit 108
+   trace 6165: link first half stack 1 sequence 104, expected flit 104
+   ERROR at edge 6166: link: replayed stack 1 flit 104 starts 3 edges after stack 0 flit 108, expected 2
 
-In the runs that CI makes, the sequence is preceded by a NAK of LS_A, which
-keeps A's latency out of the measurement so that the run can pass and judge
-the replay order. The same unqualified NAK also raises stop, so by reading
-the RTL an out-of-window NAK on an idle pipeline holds the next flit start
-for a cycle. That case was not run.
+The results of the two replay runs on each engine are listed below.
+
+.. table:: Dropped-NAK cases before and after commit 76681dd
+
+   ==============  ==============================  ==============================
+   Run             Engine of a0efce6               Engine of 76681dd
+   ==============  ==============================  ==============================
+   replay_latency  4 errors, replay latency 7      pass, replay latency 6
+   replay_end      3 errors                        pass
+   ==============  ==============================  ==============================
+
+Every other run of the bench passed on both engines. On 76681dd
+replay_latency and replay_end also passed with SLOTS set to 96 in a copy of
+the top module. A dropped NAK still raises stop and holds off a first half
+at the next edge, as the interface datasheet, section 5.3, specifies.
 
 3. Surviving mutants
 ====================
@@ -149,7 +177,7 @@ out-of-window NAK for A holds it without changing the waiting stacks, and it
 is the only message found by reading the RTL that does so. These conditions
 were worked out from the RTL and not proved. On the mutant B's replay then
 runs first, which the link check reports against the order of the NAKs.
-The same sequence shows the open fault of section 2.
+The same sequence showed the fault of section 2.
 
 Survivor 108 raises b_flit_ready whenever ingress B holds two beats, even
 with a second half at its head. The head holds a second half only in the
