@@ -193,3 +193,26 @@ which reads the same input as 1, ends in a counterexample at step 3. The
 tool's own proof on the whole design reached its frame limit with no
 difference found, so the tool still lists 108 as a survivor.
 ``formal/formal.mk`` holds the targets ``formal`` and ``formal-fault``.
+
+The parallel lookup of commit 76681dd drew two new mutants that survived
+the bench, on the compare of the NAK lookup (the tool's notes below). Each
+changes only the lookup of one slot, 112 and 127, and no run held the first
+flit of a NAK's replay in a slot that high, since slots are granted lowest
+first.
+
+.. code-block:: text
+
+   survivor 15 (all): rtl/d2d_tx_replay.sv:119: 'tag_seq[slot] == msg_resume' stuck at 0, in the logic of u_replay.match_msg
+   survivor 18 (all): rtl/d2d_tx_replay.sv:119: 'tag_seq[slot] == msg_resume' stuck at 1, in the logic of u_replay.match_msg
+
+The replay_latency run now fills the buffer from both stacks with no
+acknowledgment and makes every flit in turn the first flit of a replay on
+an idle pipeline, so that the NAK lookup reads every slot. A probe bound
+into the replay engine in a build of its own showed each of the 128 slots
+read once through the NAK lookup. ``signoff run --only bench,mutants`` on
+the working tree with this sequence then caught 30 of 30 mutants over all
+modules with no survivor (before it, 28 of 30), and the two mutants fail
+the run at edges 9689 and 975. The sequence adds about 0.14 s of CPU time
+to the run. In that run mutant 107 was set aside by the tool's rule after
+its proof was cut off, where an earlier run with more free cores had proved
+it equivalent; the tool's time limit makes that outcome depend on the load.

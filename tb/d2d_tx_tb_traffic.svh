@@ -137,6 +137,35 @@
     end
   endtask
 
+  // Both stacks fill the buffer with no acknowledgment, and every flit in
+  // turn is then the first flit of a replay on an idle pipeline. Slots are
+  // granted lowest first, so only a full buffer puts the first replayed
+  // flit in the top slots.
+  task automatic naks_over_full_buffer();
+    int first [2];
+    int count [2];
+
+    first[0] = link.last_ack[0] + 1;
+    first[1] = link.last_ack[1] + 1;
+    count[0] = stack_a.balance_limit;
+    count[1] = stack_b.balance_limit;
+    send_both_and_wait(count[0], count[1]);
+    for (int x = 0; x < 2; x++)
+      if (link.hi[x] != first[x] + count[x] - 1)
+        fail($sformatf("bench: stack %0d sent flits %0d to %0d, expected %0d to %0d",
+                       x, first[x], link.hi[x], first[x], first[x] + count[x] - 1));
+
+    for (int offset = 0; offset < slots; offset++) begin
+      for (int x = 0; x < 2; x++) begin
+        if (offset < count[x]) begin
+          link.send(1'b1, x, first[x] + offset - 1);
+          wait_quiet();
+        end
+      end
+    end
+    acknowledge_all();
+  endtask
+
   task automatic test_replay_latency();
     start_up();
     link.round_trip = 2 * slots - 64;
@@ -152,6 +181,9 @@
       wait_quiet();
     end
     acknowledge_all();
+
+    // NAKs over a full buffer
+    naks_over_full_buffer();
 
     // Dropped NAKs at replay reads
     stale_nak_at_first_read();
