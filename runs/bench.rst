@@ -213,6 +213,7 @@ read once through the NAK lookup. ``signoff run --only bench,mutants`` on
 the working tree with this sequence then caught 30 of 30 mutants over all
 modules with no survivor (before it, 28 of 30), and the two mutants fail
 the run at edges 9689 and 975. The sequence adds about 0.14 s of CPU time
-to the run. In that run mutant 107 was set aside by the tool's rule after
-its proof was cut off, where an earlier run with more free cores had proved
-it equivalent; the tool's time limit makes that outcome depend on the load.
+to the run. In that run the control mutant that holds cancel_next[0] at 1
+was set aside by the tool's rule after its proof was cut off, where an
+earlier run with more free cores had proved it equivalent. The tool's time
+limit makes that outcome depend on the load.
