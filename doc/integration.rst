@@ -46,9 +46,10 @@ listed below.
 ===================
 
 The figures that the chip needs from the block are collected in the table
-below, each with the run of the run table that made it. Run 57 is the
-latest whole run, ``make signoff`` from a clean checkout, and its figures
-are those of its final database after the ECO.
+below, each with the run of the run table that made it. Run 61 is the
+ECO stage of commit 6922e76 on the layout that ``make signoff`` built from
+a clean checkout of commit 76681dd (run 60), and its figures are those of
+its final database after the ECO.
 Timing figures rest on the typical-only timing view of fakeram_256x64 with
 a 10% derate, and the power and IR figures on the specification's 3.5 mW
 for each macro, so both kinds are estimates. The outline, pins and bumps
@@ -60,22 +61,22 @@ are exact.
    Figure                                  Value                  Run, source                   Basis
    ======================================  =====================  ============================  ==========
    Die outline                             226.476 x 188.730 um   run 4, fixed at RTL freeze    exact
-   Cell area                               8,764.9 um2            run 57, sign-off              exact
-   Power at full rate, both stacks         106.87 mW              run 57, sign-off              estimate
-   clk insertion at port registers, SS     319.9 ps (mean)        run 57, make check-skew       estimate
-   clk insertion at port registers, FF     210.5 ps (mean)        run 57, make check-skew       estimate
-   Port-register spread, SS                63.1 ps                run 57, make check-skew       estimate
-   Port-register spread, FF                43.8 ps                run 57, make check-skew       estimate
-   link_data[0] clock-to-output, SS        610.4 ps               run 57, block read-back       estimate
-   Setup slack, func mode, SS              +20.5 ps               run 57, sign-off              estimate
-   Hold slack, both modes, FF              +8.1 ps                run 57, sign-off              estimate
-   Hold slack, both modes, SS              +33.0 ps               run 57, sign-off              estimate
-   Static IR drop, VDD                     2.65%                  run 57, sign-off              estimate
-   Static IR drop, VSS                     2.75%                  run 57, sign-off              estimate
+   Cell area                               8,920.5 um2            run 61, sign-off              exact
+   Power at full rate, both stacks         106.55 mW              run 61, sign-off              estimate
+   clk insertion at port registers, SS     312.7 ps (mean)        run 61, make check-skew       estimate
+   clk insertion at port registers, FF     206.9 ps (mean)        run 61, make check-skew       estimate
+   Port-register spread, SS                37.8 ps                run 61, make check-skew       estimate
+   Port-register spread, FF                33.8 ps                run 61, make check-skew       estimate
+   link_data[0] clock-to-output, SS        574.5 ps               run 61, block read-back       estimate
+   Setup slack, func mode, SS              +6.8 ps                run 61, sign-off              estimate
+   Hold slack, both modes, FF              +8.0 ps                run 61, sign-off              estimate
+   Hold slack, both modes, SS              +18.8 ps               run 61, sign-off              estimate
+   Static IR drop, VDD                     2.77%                  run 61, sign-off              estimate
+   Static IR drop, VSS                     2.84%                  run 61, sign-off              estimate
    ======================================  =====================  ============================  ==========
 
 The clock-to-output figure is the block's own with 4 fF on the port, from
-the read-back of run 57's views, whose SS model gives within 0.4 ps of it.
+the read-back of run 61's views, whose SS model gives within 0.3 ps of it.
 
 3. Pins
 =======
@@ -162,8 +163,8 @@ The sign-off tool's notes on closing (``signoff help closing``) report
 hold inside a block 4 to 6 ps worse in flat timing at a top than in the
 block alone. The flow repairs hold in both modes to 12 ps at the clock
 tree and global route stages and to 8 ps at the ECO, on the extracted
-parasitics, so that the block leaves at least 6 ps at sign-off. Run 57
-leaves +8.1 ps at FF and +33.0 ps at SS in both modes (section 2). The
+parasitics, so that the block leaves at least 6 ps at sign-off. Run 61
+leaves +8.0 ps at FF and +18.8 ps at SS in both modes (section 2). The
 top must still run flat timing through the block, in both modes at SS
 and FF, before it relies on the block's hold. The timing models give only the
 late clock-to-output, so hold at the block's outputs can be judged at the

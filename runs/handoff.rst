@@ -246,7 +246,24 @@ judged arcs lay within 1.58 ps of the block at SS and 1.30 ps at FF, the
 largest at sb_credit[7] in both. The block's link_data[0] clock-to-output
 at SS was 610.4 ps against run 48's 671.5 ps.
 
-7. Not done
+7. Results on runs 58 and 61
+============================
+
+Run 58 and run 61 built the views and ran the read-back from their own
+6_eco databases (``runs/runs.rst``, sections 8 and 9). All seven sessions
+passed in both. The 56 judged arcs a corner lay within the figures below,
+the largest at sa_credit[0] in both runs and at both corners.
+
+.. table:: Read-back on runs 58 and 61
+
+   ===  ==================  ==================  =============================
+   Run  Largest diff., SS   Largest diff., FF   link_data[0] clock-to-output
+   ===  ==================  ==================  =============================
+   58   1.32 ps             1.09 ps             617.3 ps at SS
+   61   1.17 ps             1.01 ps             574.5 ps at SS
+   ===  ==================  ==================  =============================
+
+8. Not done
 ===========
 
 The following points are open or were not checked:
