@@ -542,9 +542,11 @@ at this margin. The ECO stage repairs the rest to 8 ps on the extracted
 parasitics of the routed database, which leaves the margin that flat timing
 at the top needs (hold inside a block reads 4 to 6 ps worse there).
 
-The ECO stage is one round on the routed database. It repairs slew and
-capacitance, then setup by Vt swap and sizing ahead of new buffers, then
-hold. Only new, resized and moved cells move in legalization, their nets
+The ECO stage is one round on the routed database. It first moves apart
+port-group buffers that stand with more than two other clock cells within
+2 um in a channel between macros, where the static drop of the die is
+highest, then repairs slew and capacitance, then setup by Vt swap and
+sizing ahead of new buffers, then hold. Only new, resized and moved cells move in legalization, their nets
 lose their wires, and an incremental global route and a detailed route
 follow. A route that stops on a pin without access point (DRT-1231) is run
 again with the nets of that cell and its neighbours also freed, up to
