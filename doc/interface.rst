@@ -163,8 +163,9 @@ sX_credit gives the number of credits returned to stack X in the current
 cycle, and is 0 in cycles that return none. The stack adds the value at each
 rising edge. A credit shown in the cycle that ends at edge E counts from E,
 so a first half whose valid is sampled at E is judged on the balance
-without it. Credits of flits that an acknowledgment taken at edge N frees
-at once count from edge N+6.
+without it. When no NAK is taken from edge N-4 to N+2 and no replayed beat
+is sent from N-4 to N+3, credits of flits that an acknowledgment taken at
+edge N frees count from edge N+6. Otherwise they count from N+6 or later.
 
 After a core reset, the first configuration image that the core receives
 with CTRL.ENABLE set grants each stack its allotment from the ALLOT register
@@ -227,11 +228,12 @@ are listed below.
 A granted flit is sent whole: its second half follows its first half on the
 link in the next cycle. A new flit can start in the cycle after the second
 half of the previous one, so the link carries one beat per cycle while
-either stack has flits waiting. A stack that sends a flit every c cycles
-keeps that rate while the link round trip, from the edge that drives a
-first half on link_data to the edge that takes its acknowledgment, is at
-most c x ALLOT_X - 12 cycles (2 x SLOTS - 12 for both stacks at the reset
-allotments).
+either stack has flits waiting. A stack that sends a flit every c cycles,
+with a pause of p cycles between the two halves of each flit, keeps that
+rate while the link round trip, from the edge that drives a first half on
+link_data to the edge that takes its acknowledgment, is at most
+c x ALLOT_X - 12 - p cycles (2 x SLOTS - 12 for both stacks at the reset
+allotments without pauses).
 
 5.4 Link port
 -------------

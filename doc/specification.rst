@@ -131,11 +131,12 @@ acknowledgment compares and the freed-count adders. The macros stay at 256
 words for any SLOTS. A slot is taken at a first half and freed when the
 acknowledgment that covers the flit arrives. One flit starts every second
 cycle at full rate, so SLOTS slots cover a credit loop of 2 x SLOTS cycles,
-and full rate holds while that loop stays under 2 x SLOTS cycles. Of the
-loop, 12 cycles lie in the block and the stack: 5 from the stack port to
-the link, 6 from the acknowledgment to the credit, and the edge at which
-the credit counts. Section 12 sets the value and gives the link round trip
-at the ports that keeps full rate.
+and full rate holds while that loop is at most 2 x SLOTS cycles. Of the
+loop, 12 cycles lie in the block and the stack when the halves of a flit
+come in consecutive cycles: 5 from the stack port to the link, 6 from the
+acknowledgment to the credit, and the edge at which the credit counts.
+Section 12 sets the value and gives the link round trip at the ports that
+keeps full rate.
 
 2. Data path
 ============
